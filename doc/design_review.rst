@@ -137,7 +137,8 @@ sign-off.
      - A page released on a "dropped" answer still had granted beats in the merge tree, and one
        landed after software had reused its set.
      - serious
-     - Completion and release only after every granted beat is done, for every outcome.
+     - Completion and release only after every beat read from the ring, granted or still held
+       on ``wo_valid``, is done, for every outcome.
      - ``aborts``, slice ``abort``, Murphi messages
    * - C5
      - A reset of one domain zeroed only its own queue pointers, so the other side saw stale or

@@ -345,12 +345,13 @@ Slice rules
   sends the page's first read request at least four cycles after it. The slice takes the lowest
   free entry, and the entry compares every snoop from the cycle after the assignment reaches the
   slice edge register.
-- A grant (``wo_grant``, ``ts_grant``) on the pin in cycle *g* takes what was on the slice's pins
-  in cycle *g* − 1. The top ignores the slice's pins in cycles *g* and *g* + 1, and the slice
+- A grant (``wo_grant``, ``ts_grant``, ``sq_cpl_grant``) on the pin in cycle *g* takes what was on
+  the slice's pins in cycle *g* − 1. The top ignores the slice's pins in cycles *g* and *g* + 1, and the slice
   shows its next beat or request, or valid low, from *g* + 2.
 - The swap unit takes a request only if ``ts_req_valid`` is still high with the same entry in
   the cycle before the grant, so a withdrawn request is never taken. Requests of an entry that
-  the unit holds as pending, issued or aborted are ignored until that entry's ``ts_free``.
+  the unit holds as pending, on the port, issued or aborted are ignored until that entry's
+  ``ts_free``.
 - The swap unit sends at most one answer a slice a cycle, lowest entry first when several
   entries of one mask hit. It holds an acknowledge until the entry's answer has gone out. An abort
   that reaches it after the acknowledge is answered "issued", so the slice must take an answer
@@ -360,5 +361,6 @@ Slice rules
   "dropped" ends with outcome 3. An entry whose outcome is decided stops comparing, and a hit in
   the cycle of the decision is still answered and keeps the decided outcome.
 - After ``sq_cpl_grant`` the slice pulses ``ts_free_valid`` and frees the entry. It presents the
-  record only when every granted beat of the page has come back as ``wo_done``, for every
-  outcome, and no beat of the page follows.
+  record only when every beat of the page that the write-out read from the ring, whether granted
+  or still held on ``wo_valid``, has come back as ``wo_done``, for every outcome. No beat of the
+  page follows.

@@ -184,7 +184,7 @@ Cycle Where              Step
 ===== ================== ==================================================================
 0     west pins          snoop port register captures ``snp_valid`` and ``snp_addr[47:12]``
 1     spine centre       broadcast register, fanned out to every slice (gated when no slice
-                         is busy)
+                         is busy and it holds no snoop)
 2     slice edge         slice snoop input register (``sn_valid``, ``sn_page``)
 3     slice              page compared with every valid entry, straight into the ``ts_abort``
                          register (hit mask of entries not already aborting), entries marked
@@ -199,7 +199,8 @@ Cycle Where              Step
 The swap unit alone decides the outcome. A CAS that is on ``ts_req_`` in cycle 5 or earlier has
 been issued, and the unit answers "issued". The slice then waits for the acknowledge. Any other
 pending CAS of an aborted entry is discarded and answered "dropped", and the slice completes the
-page with outcome 3 once every beat of it that was granted has been accepted on the write port.
+page with outcome 3 once every beat of it that the write-out read from the ring has been accepted
+on the write port.
 The hit mask covers a page that software submitted twice to one slice.
 
 An issued CAS can therefore race a client write by up to 5 cycles. The tag controller closes
@@ -214,67 +215,132 @@ discards the page's ring words that it has not read yet.
 Model checking
 ==============
 
-The abort protocol is checked in Murphi before the tracker, swap unit and sequencer RTL
-(``make model``, outside CI). ``model/murphi/pipeline.m`` steps the abort path one core cycle a
-rule, with every register of the table above, the tracker table, the swap unit's ``aborted`` and
-``issued`` bits, its pending and outstanding CAS, its round-robin pointer, and the slice edge
-registers on the grant, answer, acknowledge and completion paths. It is cut down to two slices
-of two entries and two pages. Client writes hit one page only, slice 0 takes both pages and
-slice 1 only the other, so one page in two entries of a slice and a CAS of another slice
-competing for the port are both present. The tag controller obeys the window rule above and may
-fail or pass any other CAS. ``model/murphi/messages.m`` covers the messages between entries,
-the swap unit and the tag controller, where a message that a state does not expect is an error.
+The snoop, abort and swap protocol is checked with Rumur before the tracker, swap unit and
+sequencer RTL is final (``make model``, outside CI). Both models are at the smallest size at which
+requests collide. Cycle numbers count from the client write on ``snp_`` in cycle 0.
 
-The models check the following.
+- ``model/murphi/pipeline.m`` takes one rule a core cycle. It holds every register of the table
+  above, the tracker table, the swap unit's ``aborted`` and ``issued`` bits, its pending and
+  outstanding CAS, its round-robin pointer and the slice edge registers on the grant, answer,
+  acknowledge and completion paths, with only the stalls stated here. Its size is two slices of
+  two entries, pages P and Q, three jobs and two client writes, and a page is abstract (busy, then
+  kept).
+- ``model/murphi/messages.m`` takes one message or step a rule. It covers assignment, read
+  requests and in-order returns through the return queue (with an abort in mid-load), beats held
+  on ``wo_valid`` with their grants and ``wo_done``, the CAS request, grant, port and
+  acknowledge, client writes, abort masks, answers, release and completion. Its size is one slice
+  of two entries, one source buffer, two read IDs, three jobs and two writes. A message that its
+  receiver does not expect in its state is an error.
 
-- Ownership. An entry is released once, never with an abort unanswered and never while its CAS
-  is in the pending, port or outstanding register. Every grant, answer and acknowledge finds an
-  entry that expects it, and a completion is queued once.
+In both the tag controller fails a CAS of a page written from five cycles before its request up
+to the swap, and may pass or fail any other CAS. The models check the following.
+
+- Ownership. An entry is released once, never with an abort unanswered or its CAS still in the
+  swap unit. A completion is queued once, and a buffer gets only its own page's returns.
 - Data. No CAS succeeds for a page written after its reads started unless the swap took effect
-  first. A page with outcome 3 never had its CAS on the port, and the compare never sees a stale
-  snoop.
-- Order. One CAS is on the port at a time, and the acknowledge returns to the entry of the
-  outstanding CAS.
-- Deadlock. From every state, a state with every entry free and the swap unit empty can be
-  reached.
+  first. A page with outcome 3 never had its CAS on the port, no write of a page follows its
+  completion, and the compare never sees a stale snoop.
+- Order. One CAS is outstanding, the acknowledge returns to the entry of the outstanding CAS, and
+  ``wo_done`` follows grant order.
+- Deadlock. Every waiting entry has its message on the way (pipeline), and every page can
+  complete from every state (messages).
 
-One counterexample came out of the pipeline model. A request was on the slice pin in the snoop's
-cycle 0, the swap unit took it into the pending register at the end of cycle 1 and loaded it at
-the end of cycle 2, so the CAS was on the port in cycle 3. The slice saw the grant in cycle 3,
-its compare cycle, and ignored it because the entry was aborting. The tag controller failed the
-CAS at once, and the answer "issued" and the acknowledge reached the slice together in cycle 7,
-at an entry that had not recorded its grant. We therefore decided the following, and the case
-is part of the ``aborts`` run and the slice ``abort`` run.
+Both models pass at the sizes of ``make model``, on 4 threads with ``cc -O2 -mcx16``.
 
-- The slice records every grant, aborting or not, and the entry then waits for an acknowledge.
-- The slice accepts an acknowledge in the same cycle as the answer.
-- A granted entry answered "dropped" ends with outcome 3, because the swap unit discarded its
-  pending CAS.
+=============== ========= =========== ============================= ========
+Model           States    Rules fired Time                          Result
+=============== ========= =========== ============================= ========
+``pipeline.m``  2,556,269 7,138,402   53 s                          no error
+``messages.m``  4,886,023 20,042,156  83 s, with the liveness proof no error
+=============== ========= =========== ============================= ========
 
-The model's writer also had to settle these points, each a switch in ``pipeline.m``.
+Larger runs outside ``make model`` also passed: the pipeline with four jobs and one write
+(5,637,714 states, 273 s on 2 threads) and the message model with links 5 deep (5,009,733
+states, 151 s on 1 thread). The runs leave out the following.
 
-===================== ==============================================================================
-Switch                Rule
-===================== ==============================================================================
-GRANT_CARRIES_ENTRY   A grant names the entry it took. The RTL keeps ``ts_grant`` one bit wide and
-                      takes a request only if the same entry is on the pins in the cycle before the
-                      grant, so the grant can only mean that entry.
-TOP_MASKS_TAKEN       The top ignores a held ``ts_req_valid`` or ``sq_cpl_valid`` until the slice
-                      has seen its grant.
-ANSWER_IS_MASK        The answer covers every entry of a hit mask. The RTL answers one entry a
-                      cycle, lowest first.
-ISSUED_AT_LOAD        ``issued`` is set on the edge that loads the port register.
-ANSWER_CHECKS_PORT    The answer looks at the port register as well as ``issued``.
-WAIT_ANSWER_AND_ACK   An aborting entry decides on the answer, and on the acknowledge as well if the
-                      answer is "issued".
-DECIDED_STOPS_COMPARE An entry whose outcome is decided stops comparing. A hit in the cycle of the
-                      decision is still answered, and the entry is freed only after that answer.
-GATE_INCLUDES_VALID   The broadcast register never holds a snoop while its gate is closed. The RTL
-                      keeps the valid bit on the free-running clock.
-===================== ==============================================================================
+- A third page in slice 0 while two are in flight. Four jobs with two writes did not finish in
+  15 minutes, so ``make model`` runs three jobs. The four-job run adds entry reuse next to a
+  two-entry hit, with one write.
+- Two environment events in one cycle besides the write. An assignment, encoder progress, the
+  swap, an acknowledge and a completion grant never fall in one cycle, while the write is free in
+  every cycle and alone decides an outcome against the fixed pipeline.
+- Two slices aborting in one cycle, because slice 1 takes only page Q. Each slice has its own
+  abort and answer registers, so the slices share only the pending and port registers.
+- Not-kept pages, read returns and write-out beats in the pipeline model, which abstracts the
+  page. They are in the message model, with one slice and one source buffer.
+- A liveness proof of the pipeline, which did not finish. Its deadlock check is a set of
+  invariants instead.
 
-Not yet done: a complete run of the pipeline model with its state count and time, a
-counterexample trace for each switch, and the message model.
+Ten rules as first written failed. Each failure is kept as a switch in its model, and setting the
+switch to false brings the trace back (``make model-variants``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Switch
+     - Failing trace
+     - Rule adopted
+   * - GRANT_CARRIES_ENTRY
+     - A request taken in cycle 2 is withdrawn by the compare in cycle 3, and its grant reaches the
+       slice in cycle 4 when a second entry raises its request, which takes the grant and waits
+       forever.
+     - A grant names the entry it took. The slice records a grant on an aborting entry (it then
+       waits for an acknowledge), and an answer "dropped" on a granted entry gives outcome 3.
+   * - TOP_MASKS_TAKEN
+     - A valid held across the registered slice edge is taken again in the cycle after its grant,
+       giving a second CAS or a second completion.
+     - The swap unit ignores a request whose entry is pending, on the port, ``issued`` or
+       ``aborted``, and no arbiter grants a slice in the two cycles after granting it.
+   * - ANSWER_IS_MASK
+     - A page in entries 0 and 1 of one slice is hit by one write, and one answer names one entry.
+     - Both entries of a mask are answered.
+   * - ISSUED_AT_LOAD, ANSWER_CHECKS_PORT
+     - A CAS loaded at the end of cycle 4 is on the port in cycle 5, while ``issued`` taken from
+       the port register is still clear, so the answer says "dropped".
+     - ``issued`` is set on the edge that loads the port register, and the answer also looks at the
+       port register.
+   * - WAIT_ANSWER_AND_ACK
+     - A CAS in cycle −1 fails at once, the acknowledge meets the compare in cycle 3, and the entry
+       is released with its abort unanswered.
+     - An aborting entry decides after the answer, and after the acknowledge too if the answer is
+       "issued", in either order.
+   * - DECIDED_STOPS_COMPARE
+     - A decided entry still compares in the cycle of its release, and a late ``aborted`` bit
+       discards the CAS of the next page in that entry, which then waits forever.
+     - A decided entry stops comparing. A hit in the cycle of the decision is still answered and
+       the entry waits for it.
+   * - GATE_INCLUDES_VALID
+     - The broadcast register loads a write as the last busy slice frees, its gate closes, and the
+       stale snoop aborts a later job of the page.
+     - The broadcast register never holds a snoop with its gate closed.
+   * - DISCARD_AT_ABORT
+     - A pending CAS is discarded only when the port is free, ``ts_free`` clears ``aborted`` first,
+       and the CAS goes out for a released entry.
+     - A pending CAS of an aborted entry is discarded in the cycle after ``aborted`` is set.
+   * - COUNT_AT_STEERING
+     - The outstanding count falls when a return is taken on ``rd_ret_``, so an aborted buffer is
+       freed with its CTE still queued and the next page gets it.
+     - The outstanding count and the ID are released when a return leaves the return queue.
+   * - WAIT_HELD_BEAT
+     - A beat held on ``wo_valid`` but not granted is granted after a not-kept page is released, so
+       the page is written after its completion.
+     - Release waits until every beat read from the ring, held or granted, is back as ``wo_done``.
+
+Two of these rules are realised at the ports in another form. ``ts_grant`` stays one bit, and
+the swap unit takes a request only if the same entry is on the slice's pins in the cycle before
+the grant, so the slice can name the entry from what it drove. The answer stays one entry wide,
+and the swap unit answers the entries of one mask one a cycle, lowest first, holding each
+acknowledge until its entry's answer is out. The models check the grant-entry and mask forms, not
+these, and that difference is still open. The RTL keeps the broadcast register's valid bit on the
+free-running clock, which meets the gate rule.
+
+Every trace is a bench case of the ``aborts`` run or the slice ``abort`` run. Among them are a CAS
+on the port in cycles 3, 4 and 5 after the write (issued, failed by the tag store, outcome 4), a
+request that would put the CAS in cycle 6 (no CAS, outcome 3), a page submitted twice to one
+slice, a pending CAS behind another slice's slow acknowledge, an abort in mid-load with returns
+held in the return queue, and ``wr_ready`` held low while a page ends with a beat on
+``wo_valid``.
 
 Units
 =====
@@ -283,8 +349,9 @@ Units
 Level  Unit                   Contents
 ====== ====================== =================================================================
 top    sequencer              job pop (not in drain), slice choice, read request issue with the
-                              spacing rule, 128-entry ID table, per-buffer state and counters,
-                              return steering, per-slice clock enable registers
+                              spacing rule, 128-entry ID table, per-buffer state and outstanding
+                              counts (released at steering), return steering, per-slice clock
+                              enable registers
 top    return queue           4 beats after the read return port register, per-slice 4-cycle
                               spacing, registered ``rd_ret_ready``
 top    write-out arbiter      round-robin grant, pipelined 512-bit merge tree in the spine, write
