@@ -1,0 +1,45 @@
+include = "signoff/alterf_rce.limits.toml"
+design = "designs/alterf_rce.json"
+
+[files]
+synth = "build/alterf_rce/synth.v"
+odb = "build/alterf_rce/final.odb"
+gds = "build/alterf_rce/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/alterf_rce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/alterf_rce.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "rce_slice"
+lef = "build/rce_slice/views/rce_slice.lef"
+gds = "build/rce_slice/final.gds"
+lib = { slow = "build/rce_slice/views/rce_slice_slow.lib", fast = "build/rce_slice/views/rce_slice_fast.lib", typical = "build/rce_slice/views/rce_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's four chains stitched by location after placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted and released through two-flop synchronizers"

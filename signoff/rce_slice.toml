@@ -1,0 +1,33 @@
+include = "signoff/rce_slice.limits.toml"
+design = "designs/rce_slice.json"
+
+[files]
+synth = "build/rce_slice/synth.v"
+odb = "build/rce_slice/final.odb"
+gds = "build/rce_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rce_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rce_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the four chains stitched by location after placement"
