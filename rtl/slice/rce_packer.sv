@@ -244,6 +244,10 @@ module rce_packer
   end
 
   // PAGE END
+  // The end rides with the page's last word, or with a marker when that line has no
+  // words, so the pulse comes the cycle after the word is written. The next page's first
+  // word can be written in the pulse cycle. A cut in the same line as an abort reports
+  // the page as not kept.
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -11,37 +11,37 @@ module rce_sector_gather
 );
 
   // LAYOUT
-  function automatic int base_bytes(input int code);
+  function automatic int base_bytes(input encoding_t code);
     case (code)
-      4, 5, 6: return 8;
-      7, 8: return 4;
-      9: return 2;
+      ENC_BD8_1, ENC_BD8_2, ENC_BD8_4: return 8;
+      ENC_BD4_1, ENC_BD4_2: return 4;
+      ENC_BD2_1: return 2;
       default: return 0;
     endcase
   endfunction
 
-  function automatic int delta_bytes(input int code);
+  function automatic int delta_bytes(input encoding_t code);
     case (code)
-      4, 7, 9: return 1;
-      5, 8: return 2;
-      6: return 4;
+      ENC_BD8_1, ENC_BD4_1, ENC_BD2_1: return 1;
+      ENC_BD8_2, ENC_BD4_2: return 2;
+      ENC_BD8_4: return 4;
       default: return 0;
     endcase
   endfunction
 
   // Line byte that lands at a packed byte, or -1 for a zero byte.
-  function automatic int source_byte(input int code, input int position);
+  function automatic int source_byte(input encoding_t code, input int position);
     int base;
     int delta;
     int field;
     base = base_bytes(code);
     delta = delta_bytes(code);
     case (code)
-      0: return -1;
-      1: return (position < 8) ? position : -1;
-      2: return (position < 32) ? 4 * position : -1;
-      3: return (position < 64) ? 4 * (position / 2) + position % 2 : -1;
-      15: return position;
+      ENC_ZERO: return -1;
+      ENC_REP8: return (position < 8) ? position : -1;
+      ENC_NARROW1: return (position < 32) ? 4 * position : -1;
+      ENC_NARROW2: return (position < 64) ? 4 * (position / 2) + position % 2 : -1;
+      ENC_RAW: return position;
       default: begin
         if (delta == 0) begin
           return -1;
@@ -58,7 +58,7 @@ module rce_sector_gather
     endcase
   endfunction
 
-  function automatic bit is_delta(input int code, input int position);
+  function automatic bit is_delta(input encoding_t code, input int position);
     int base;
     int delta;
     base = base_bytes(code);
@@ -66,10 +66,34 @@ module rce_sector_gather
     return (delta != 0) && (position >= base) && (position < base + delta * (128 / base));
   endfunction
 
+  // One bit a (layout, word) pair, layout major.
+  function automatic logic [255:0] source_mask(input int position_in_word, input int source);
+    logic [255:0] mask;
+    mask = '0;
+    for (int code = 0; code < 16; code++) begin
+      for (int word = 0; word < 16; word++) begin
+        mask[16*code + word] = source_byte(4'(code), 8 * word + position_in_word) == source;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [255:0] base_mask(input int position_in_word, input int lane);
+    logic [255:0] mask;
+    mask = '0;
+    for (int code = 0; code < 16; code++) begin
+      for (int word = 0; word < 16; word++) begin
+        mask[16*code + word] = is_delta(4'(code), 8 * word + position_in_word)
+                               && (position_in_word % delta_bytes(4'(code)) == lane);
+      end
+    end
+    return mask;
+  endfunction
+
   logic [15:0]  view_hot;
   logic [15:0]  index_hot;
-  logic [127:0] byte_select [8];
-  logic [3:0]   base_select [8];
+  logic [255:0] pair_hot;
+  logic [127:0] bit_column [8];           // bit j of every line byte
 
   // DECODE
   always_comb begin
@@ -77,43 +101,37 @@ module rce_sector_gather
     index_hot = '0;
     view_hot[view] = 1'b1;
     index_hot[index] = 1'b1;
+    for (int code = 0; code < 16; code++) begin
+      pair_hot[16*code +: 16] = {16{view_hot[code]}} & index_hot;
+    end
   end
 
-  // BYTE SELECTS
   always_comb begin
-    int source;
-    logic [1:0] lane;
-    for (int b = 0; b < 8; b++) begin
-      byte_select[b] = '0;
-      base_select[b] = '0;
-    end
-    for (int code = 0; code < 16; code++) begin
-      for (int word = 0; word < 16; word++) begin
-        for (int b = 0; b < 8; b++) begin
-          source = source_byte(code, 8 * word + b);
-          if (source >= 0) begin
-            byte_select[b][source] |= view_hot[code] & index_hot[word];
-          end
-          if (is_delta(code, 8 * word + b)) begin
-            lane = 2'(b % delta_bytes(code));
-            base_select[b][lane] |= view_hot[code] & index_hot[word];
-          end
-        end
+    for (int j = 0; j < 8; j++) begin
+      for (int r = 0; r < 128; r++) begin
+        bit_column[j][r] = line[8*r + j];
       end
     end
   end
 
   // GATHER
-  always_comb begin
-    operand = '0;
-    subtrahend = '0;
-    for (int b = 0; b < 8; b++) begin
-      for (int r = 0; r < 128; r++) begin
-        operand[8*b +: 8] |= {8{byte_select[b][r]}} & line[8*r +: 8];
-      end
-      for (int r = 0; r < 4; r++) begin
-        subtrahend[8*b +: 8] |= {8{base_select[b][r]}} & line[8*r +: 8];
-      end
+  for (genvar b = 0; b < 8; b++) begin : g_byte
+    logic [127:0] byte_select;
+    logic [3:0]   base_select;
+
+    for (genvar r = 0; r < 128; r++) begin : g_source
+      localparam logic [255:0] SOURCE_MASK = source_mask(b, r);
+      assign byte_select[r] = |(pair_hot & SOURCE_MASK);
+    end
+
+    for (genvar r = 0; r < 4; r++) begin : g_base
+      localparam logic [255:0] BASE_MASK = base_mask(b, r);
+      assign base_select[r] = |(pair_hot & BASE_MASK);
+    end
+
+    for (genvar j = 0; j < 8; j++) begin : g_bit
+      assign operand[8*b + j] = |(byte_select & bit_column[j]);
+      assign subtrahend[8*b + j] = |(base_select & {line[24 + j], line[16 + j], line[8 + j], line[j]});
     end
   end
 
