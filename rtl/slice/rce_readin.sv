@@ -89,7 +89,6 @@ module rce_readin
   logic [6:0]                   beat_count [2];
   logic [1:0]                   cte_seen;
   logic                         last_assigned;
-  logic                         encode_buf;
   logic [1:0]                   loading;
   logic [1:0]                   pending;
   logic [1:0]                   complete;
@@ -141,12 +140,6 @@ module rce_readin
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      encode_buf <= head;
-    end
-  end
-
   // SEQUENCER PULSES
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -171,13 +164,18 @@ module rce_readin
 
   // SOURCE WRITE SEQUENCE
   // A beat is written as four 128-bit words in the four cycles after it is staged; the next
-  // beat for this slice cannot reach the staging register earlier.
+  // beat for this slice cannot reach the staging register earlier. Word, address and enable
+  // are registered in front of the SRAM.
   logic                         beat_start;
   logic                         word_active;
   logic [1:0]                   word_index;
   logic [1:0]                   write_word;
   logic                         write_valid;
   logic                         write_last;
+  logic [1:0]                   write_enable;
+  logic                         write_final;
+  logic                         write_buf;
+  logic [SOURCE_ADDR_WIDTH-1:0] write_addr;
   logic [SOURCE_WORD_BITS-1:0]  write_data;
 
   assign beat_start = stage_valid && !stage_cte && loading[stage_buf];
@@ -198,23 +196,39 @@ module rce_readin
     end
   end
 
-  always_comb begin
-    case (write_word)
-      2'd0: write_data = stage_data[127:0];
-      2'd1: write_data = stage_data[255:128];
-      2'd2: write_data = stage_data[383:256];
-      default: write_data = stage_data[511:384];
-    endcase
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_enable <= 2'b00;
+      write_final <= 1'b0;
+    end else begin
+      write_enable[0] <= write_valid && !stage_buf;
+      write_enable[1] <= write_valid && stage_buf;
+      write_final <= write_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_buf <= stage_buf;
+      write_addr <= {stage_beat, write_word};
+      case (write_word)
+        2'd0: write_data <= stage_data[127:0];
+        2'd1: write_data <= stage_data[255:128];
+        2'd2: write_data <= stage_data[383:256];
+        default: write_data <= stage_data[511:384];
+      endcase
+    end
   end
 
   // BEAT COUNT AND CTE
+  // The CTE is handed over a cycle after staging, while the staging register still holds it.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 2; b++) begin
       if (assign_valid && (assign_buf == 1'(b))) begin
         beat_count[b] <= 7'd0;
         cte_seen[b] <= 1'b0;
       end else begin
-        if (write_last && (stage_buf == 1'(b))) begin
+        if (write_final && (write_buf == 1'(b))) begin
           beat_count[b] <= beat_count[b] + 7'd1;
         end
         if (cte_valid && (stage_buf == 1'(b))) begin
@@ -224,8 +238,18 @@ module rce_readin
     end
   end
 
-  assign cte_valid = stage_valid && stage_cte && loading[stage_buf];
-  assign cte_entry = buffer_entry[stage_buf];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cte_valid <= 1'b0;
+    end else begin
+      cte_valid <= stage_valid && stage_cte && loading[stage_buf];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cte_entry <= buffer_entry[stage_buf];
+  end
+
   assign cte_data = stage_data[CTE_WIDTH-1:0];
 
   // LINE META
@@ -244,10 +268,11 @@ module rce_readin
     end
   end
 
-  // The encoder sees the meta of the offered buffer, and otherwise that of the page it encodes.
-  assign page_buf = page_valid ? head : encode_buf;
+  // The encoder latches the meta when it takes the page, so the offer selects it without
+  // waiting for page_valid.
+  assign page_buf = head;
   assign page_entry = buffer_entry[head];
-  assign page_meta = meta[page_buf];
+  assign page_meta = meta[head];
 
   // SOURCE BUFFERS
   logic [1:0]                   sram_enable;
@@ -258,9 +283,9 @@ module rce_readin
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      sram_write[b] = write_valid && (stage_buf == 1'(b));
-      sram_enable[b] = sram_write[b] || (src_read && (src_buf == 1'(b)));
-      sram_addr[b] = sram_write[b] ? {stage_beat, write_word} : src_addr;
+      sram_write[b] = write_enable[b];
+      sram_enable[b] = write_enable[b] || (src_read && (src_buf == 1'(b)));
+      sram_addr[b] = write_enable[b] ? write_addr : src_addr;
     end
   end
 

@@ -77,7 +77,6 @@ module rce_writeout
   logic                         done_space;
   logic [7:0]                   granted_count;
 
-  assign page_entry = head_entry;
   assign fetch_full = head_available >= 9'd8;
   assign fetch_half = head_ended && (head_available == 9'd4);
   assign fetch_start = (state == PAGE_SECTORS) && !head_discard && !fetch_active && !assembly_valid
@@ -131,6 +130,13 @@ module rce_writeout
           state <= PAGE_IDLE;
         end
       endcase
+    end
+  end
+
+  // The page's entry is registered so that the set and directory lookups start from a flop.
+  always_ff @(posedge clk) begin
+    if (state == PAGE_IDLE) begin
+      page_entry <= head_entry;
     end
   end
 
