@@ -1,0 +1,187 @@
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -euo pipefail -c
+MAKEFLAGS += --no-builtin-rules
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NUM_CORES ?= 4
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+STAMP := scripts/stamp.sh
+
+export FLOW_HOME PLATFORM_DIR NUM_CORES
+
+.PHONY: all synth-slice place-slice synth-top place-top vectors signoff ci check-slice check-top \
+        flow-slice check-fail clean FORCE
+all: place-slice place-top
+
+# SOURCES
+PACKAGE_RTL := rtl/rce_pkg.sv
+LIBRARY_RTL := $(sort $(wildcard rtl/lib/*.sv))
+SLICE_RTL ?= $(PACKAGE_RTL) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL ?= $(PACKAGE_RTL) $(LIBRARY_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+# SYNTHESIS SETTINGS
+# The platform overwrites DONT_USE_CELLS, so the list is given on the command line.
+# DFFHQx4 has no scan twin, so flops map to DFFHQN and become SDFH in the scan stage.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile PROJECT_ROOT=$(CURDIR) \
+        NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+ORFS_RESULTS = $(1)/orfs/results/asap7/$(2)/base
+
+# OPENROAD STAGES
+# A stage reads the netlist or the database before it and writes its own database. Its
+# stamp holds the content hash of every input, so the stage is redone when one changes.
+FLOW_COMMON := flow/load.tcl
+define stage
+$(1)/$(2).sum: $(3) $(5) FORCE
+	@$$(STAMP) $$@ -s "$$(DONT_USE_CELLS)" $(3) $(4) $$(FLOW_COMMON) $(5)
+
+$(1)/$(2).odb: $(1)/$(2).sum
+	@mkdir -p $(1)/logs
+	@echo "stage $(2) of $(notdir $(1))"
+	@LEVEL=$(notdir $(1)) BUILD=$(1) INPUT=$(3) DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
+	  $$(OPENROAD) $(4) >$(1)/logs/$(2).log 2>&1 || { tail -n 30 $(1)/logs/$(2).log; exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
+# SLICE
+SLICE := build/rce_slice
+SLICE_SDC := constraints/rce_slice.func.sdc constraints/rce_slice.shift.sdc
+
+synth-slice: $(SLICE)/synth.v
+
+$(SLICE)/synth.sum: FORCE
+	@$(STAMP) $@ -s "$(DONT_USE_CELLS)" -s "$(SLICE_RTL)" $(SLICE_RTL) flow/rce_slice.mk flow/synth.tcl
+
+$(SLICE)/synth.v: $(SLICE)/synth.sum
+	rm -rf $(SLICE)/orfs
+	mkdir -p $(SLICE)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rce_slice.mk WORK_HOME=$(SLICE)/orfs \
+	  VERILOG_FILES="$(abspath $(SLICE_RTL))" $(call ORFS_RESULTS,$(SLICE),rce_slice)/1_2_yosys.v 2>&1 | tail -n 40 >$(SLICE)/logs/synth.tail
+	cp $(call ORFS_RESULTS,$(SLICE),rce_slice)/1_2_yosys.v $@
+	cp $(SLICE)/orfs/reports/asap7/rce_slice/base/synth_stat.txt $(SLICE)/synth_stat.txt
+
+$(eval $(call stage,$(SLICE),floorplan,$(SLICE)/synth.v,flow/rce_slice/floorplan.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),macros_pins,$(SLICE)/floorplan.odb,flow/rce_slice/macros_pins.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),pdn,$(SLICE)/macros_pins.odb,flow/rce_slice/pdn.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),scan,$(SLICE)/pdn.odb,flow/scan.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),global,$(SLICE)/scan.odb,flow/global.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),placed,$(SLICE)/global.odb,flow/detail.tcl,$(SLICE_SDC)))
+
+place-slice: $(SLICE)/placed.odb $(SLICE)/placed.png
+
+# Views of the placed slice for the top: an abstract and one timing model a corner, each
+# written in a session with that corner alone. They stand in for the routed slice's views.
+$(SLICE)/views.sum: $(SLICE)/placed.odb FORCE
+	@$(STAMP) $@ $(SLICE)/placed.odb flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC)
+
+$(SLICE)/abstract/rce_slice.lef: $(SLICE)/views.sum
+	@echo "stage views of rce_slice"
+	@for corner in ss ff; do \
+	  CORNERS=$$corner LEVEL=rce_slice BUILD=$(SLICE) INPUT=$(SLICE)/placed.odb DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	    $(OPENROAD) flow/views.tcl >$(SLICE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(SLICE)/logs/views_$$corner.log; exit 1; }; \
+	done
+
+%/placed.png: %/placed.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen INPUT=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl >$*/logs/picture.log 2>&1
+
+# ---------------------------------------------------------------------------
+# TOP
+TOP := build/alterf_rce
+TOP_SDC := constraints/alterf_rce.func.sdc constraints/alterf_rce.shift.sdc
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.sum: FORCE
+	@$(STAMP) $@ -s "$(DONT_USE_CELLS)" -s "$(TOP_RTL)" $(TOP_RTL) flow/alterf_rce.mk flow/synth.tcl
+
+$(TOP)/synth.v: $(TOP)/synth.sum
+	rm -rf $(TOP)/orfs
+	mkdir -p $(TOP)/logs
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/alterf_rce.mk WORK_HOME=$(TOP)/orfs \
+	  VERILOG_FILES="$(abspath $(TOP_RTL))" $(call ORFS_RESULTS,$(TOP),alterf_rce)/1_2_yosys.v 2>&1 | tail -n 40 >$(TOP)/logs/synth.tail
+	cp $(call ORFS_RESULTS,$(TOP),alterf_rce)/1_2_yosys.v $@
+	cp $(TOP)/orfs/reports/asap7/alterf_rce/base/synth_stat.txt $(TOP)/synth_stat.txt
+
+# The placed slice's views stand in for the block
+$(TOP)/blocks/rce_slice.lef: $(SLICE)/abstract/rce_slice.lef
+	mkdir -p $(TOP)/blocks
+	cp $(SLICE)/abstract/rce_slice.lef $(SLICE)/abstract/rce_slice_ss.lib $(SLICE)/abstract/rce_slice_ff.lib $(TOP)/blocks/
+
+TOP_BLOCKS := $(TOP)/blocks/rce_slice.lef
+
+$(eval $(call stage,$(TOP),floorplan,$(TOP)/synth.v,flow/alterf_rce/floorplan.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),macros_pins,$(TOP)/floorplan.odb,flow/alterf_rce/macros_pins.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),pdn,$(TOP)/macros_pins.odb,flow/alterf_rce/pdn.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),scan,$(TOP)/pdn.odb,flow/scan.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),global,$(TOP)/scan.odb,flow/global.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),placed,$(TOP)/global.odb,flow/detail.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+
+place-top: $(TOP)/placed.odb $(TOP)/placed.png
+
+# ---------------------------------------------------------------------------
+# CHECKS
+# check = LEVEL, database or netlist, script
+check = LEVEL=$(1) BUILD=build/$(1) INPUT=$(2) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(OPENROAD) $(3)
+CASES := build/flow/cases
+
+check-slice: $(SLICE)/placed.odb
+	$(call check,rce_slice,$(SLICE)/placed.odb,scripts/check_floorplan.tcl) >$(SLICE)/logs/check_floorplan.log 2>&1 \
+	  || { grep check_floorplan $(SLICE)/logs/check_floorplan.log; exit 1; }
+	grep check_floorplan $(SLICE)/logs/check_floorplan.log
+	CHECK_DESIGN=$(SLICE)/placed.odb $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
+
+check-top: $(TOP)/placed.odb
+	$(call check,alterf_rce,$(TOP)/placed.odb,scripts/check_floorplan.tcl) >$(TOP)/logs/check_floorplan.log 2>&1 \
+	  || { grep check_floorplan $(TOP)/logs/check_floorplan.log; exit 1; }
+	grep check_floorplan $(TOP)/logs/check_floorplan.log
+	CHECK_DESIGN=$(TOP)/placed.odb $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
+
+# The slice through global placement, held to its constraints, macros and supplies in both modes
+flow-slice: $(SLICE)/global.odb
+	for mode in func shift; do \
+	  MODE=$$mode $(call check,rce_slice,$(SLICE)/global.odb,scripts/check_flow.tcl) >$(SLICE)/logs/check_flow_$$mode.log 2>&1 \
+	    || { grep check_flow $(SLICE)/logs/check_flow_$$mode.log; exit 1; }; \
+	  grep check_flow $(SLICE)/logs/check_flow_$$mode.log; \
+	done
+
+# Each check must fail on its deliberate bad input in tests/cases/flow
+check-fail: $(SLICE)/global.odb $(SLICE)/placed.odb
+	mkdir -p $(CASES)
+	scripts/expect_fail.sh "check_setup reports" $(CASES)/unconstrained.log \
+	  env SDC=tests/cases/flow/slice_unconstrained.sdc $(call check,rce_slice,$(SLICE)/global.odb,scripts/check_flow.tcl)
+	scripts/expect_fail.sh "matches nothing" $(CASES)/unmatched.log \
+	  env SDC=tests/cases/flow/slice_unmatched.sdc $(call check,rce_slice,$(SLICE)/global.odb,scripts/check_flow.tcl)
+	INPUT=$(SLICE)/global.odb OUTPUT=$(CASES)/macro_overlap.odb $(OPENROAD) tests/cases/flow/slice_macro_overlap.tcl >/dev/null
+	scripts/expect_fail.sh "overlaps" $(CASES)/macro_overlap.log \
+	  env $(call check,rce_slice,$(CASES)/macro_overlap.odb,scripts/check_flow.tcl)
+	INPUT=$(SLICE)/global.odb OUTPUT=$(CASES)/supply_open.odb $(OPENROAD) tests/cases/flow/slice_supply_open.tcl >/dev/null
+	scripts/expect_fail.sh "is not on a POWER net" $(CASES)/supply_open.log \
+	  env $(call check,rce_slice,$(CASES)/supply_open.odb,scripts/check_flow.tcl)
+	INPUT=$(SLICE)/placed.odb OUTPUT=$(CASES)/bad_floorplan.odb $(OPENROAD) tests/cases/flow/slice_bad_floorplan.tcl >/dev/null
+	scripts/expect_fail.sh "not R0 against the east core edge" $(CASES)/bad_floorplan.log \
+	  env $(call check,rce_slice,$(CASES)/bad_floorplan.odb,scripts/check_floorplan.tcl)
+	scripts/expect_fail.sh "check_vt: FAIL" $(CASES)/vt_heavy.log \
+	  env CHECK_DESIGN=tests/cases/flow/vt_heavy.v CHECK_TOP=vt_heavy $(OPENROAD) scripts/check_vt.tcl
+
+# ---------------------------------------------------------------------------
+# MODELS AND VECTORS
+include model/murphi/model.mk
+
+vectors:
+	python3 model/make_vectors.py
+
+# ---------------------------------------------------------------------------
+# SIGN-OFF AND CI
+signoff: check-slice check-top
+	signoff run signoff/rce_slice.toml
+	signoff run signoff/alterf_rce.toml
+
+ci: flow-slice check-fail
+
+clean:
+	rm -rf $(SLICE) $(TOP) $(CASES)
+
+FORCE:

@@ -1,0 +1,170 @@
+source flow/load.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# SLICES
+# Slice s of the RTL's g_slice array; the lower row holds 0 to 3 from west to east, unflipped,
+# and the upper row holds the rest, mirrored about x, so that every pin edge faces the spine
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rce_slice" &&
+      [regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> index]} {
+    lappend slices [list $index $inst]
+  }
+}
+set slices [lsort -integer -index 0 $slices]
+set columns [expr {[llength $slices] / 2}]
+set master [[lindex $slices 0 1] getMaster]
+set slice_width [expr {[$master getWidth] / double($dbu)}]
+set slice_height [expr {[$master getHeight] / double($dbu)}]
+set channel 12.0
+set edge 3.0
+set strip 6.0
+set lower_top [expr {$strip + $slice_height}]
+set upper_bottom [expr {$die_height - $edge - $slice_height}]
+
+foreach entry $slices {
+  lassign $entry index inst
+  set column [expr {$index % $columns}]
+  set x [expr {$edge + $column * ($slice_width + $channel)}]
+  if {$index < $columns} {
+    place_macro -macro_name [$inst getName] -orientation R0 -location [list $x $strip]
+  } else {
+    place_macro -macro_name [$inst getName] -orientation MX -location [list $x $upper_bottom]
+  }
+  $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUT
+# The package's sensor site: 36 um square centred at 60% of the width and 40% of the height.
+# Nothing is placed there and nothing is routed there on M1 to M7.
+set keepout_x [expr {0.6 * $die_width - 18.0}]
+set keepout_y [expr {0.4 * $die_height - 18.0}]
+if {$keepout_y < $lower_top || $keepout_y + 36.0 > $upper_bottom} {
+  error "keep-out at y $keepout_y um does not lie in the spine ($lower_top to $upper_bottom um)"
+}
+set box [lmap value [list $keepout_x $keepout_y [expr {$keepout_x + 36.0}] [expr {$keepout_y + 36.0}]] {
+  expr {round($value * $dbu)}
+}]
+odb::dbBlockage_create $block {*}$box
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+}
+
+# TAPS
+tapcell -distance 25 \
+  -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 2 -halo_width_y 2
+
+# No row may enter the keep-out, so taps found there are removed with it
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set cell [$inst getBBox]
+  if {[$cell xMax] > [lindex $box 0] && [$cell xMin] < [lindex $box 2] &&
+      [$cell yMax] > [lindex $box 1] && [$cell yMin] < [lindex $box 3]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# PINS
+# Read and write ports on the south edge, snoop and swap on the west end of the spine,
+# AHB-Lite, scan, clocks and resets on the north edge with core_clk in its middle. South and
+# north pins are on M7, the layer the top has over the slices; west pins on M4 and M6. Vertical
+# slots stay clear of the M7 strap pairs (1.184 um every 10.8 um from 2 um into the core).
+proc ports_of {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {![string match $pattern $name]} continue
+    if {![regexp {^(.*)\[(\d+)\]$} $name -> base bit]} {
+      set base $name
+      set bit 0
+    }
+    lappend found [list $base $bit $name]
+  }
+  set sorted [lsort -index 0 [lsort -integer -index 1 $found]]
+  return [lmap entry $sorted {lindex $entry 2}]
+}
+
+proc slots_along {length layers} {
+  set slots {}
+  foreach {layer offset step} $layers {
+    for {set position [expr {$offset + 24 * $step}]} {$position < $length - 2.0} {set position [expr {$position + $step}]} {
+      if {$layer eq "M7"} {
+        set phase [expr {fmod($position - 1.08 - 2.0 + 1080.0, 10.8)}]
+        if {$phase < 1.4 || $phase > 10.5} continue
+      }
+      lappend slots [list $position $layer]
+    }
+  }
+  return [lsort -real -index 0 $slots]
+}
+
+# Places names on consecutive slots with the slot nearest centre at the given index
+proc place_run {names slots side centre anchor} {
+  global die_width die_height
+  set first 0
+  foreach slot $slots {
+    if {[lindex $slot 0] >= $centre} break
+    incr first
+  }
+  set first [expr {$first - $anchor}]
+  if {$first < 0 || $first + [llength $names] > [llength $slots]} {
+    error "pins: [llength $names] pins do not fit the $side edge"
+  }
+  foreach name $names {
+    lassign [lindex $slots $first] position layer
+    set width [dict get {M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
+    switch $side {
+      south { set location [list $position 0] ; set size [list $width 0.3] }
+      north { set location [list $position $die_height] ; set size [list $width 0.3] }
+      west  { set location [list 0 $position] ; set size [list 0.3 $width] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+    incr first
+  }
+}
+
+set horizontal [slots_along $die_width {M7 0.016 0.128}]
+set vertical [slots_along $die_height {M4 0.012 0.144 M6 0.016 0.128}]
+
+set south {}
+foreach pattern {rd_req_* rd_ret_* wr_*} {
+  lappend south {*}[ports_of $pattern]
+}
+place_run $south $horizontal south [expr {$die_width / 2}] [expr {[llength $south] / 2}]
+
+set west {}
+foreach pattern {snp_* ts_*} {
+  lappend west {*}[ports_of $pattern]
+}
+set spine_middle [expr {($lower_top + $upper_bottom) / 2}]
+place_run $west $vertical west $spine_middle [expr {[llength $west] / 2}]
+
+set north_west {}
+foreach pattern {ahb_* fabric_clk fabric_rst_n} {
+  lappend north_west {*}[ports_of $pattern]
+}
+set north_east {}
+foreach pattern {core_rst_n scan_clk scan_mode scan_en scan_in* scan_out*} {
+  lappend north_east {*}[ports_of $pattern]
+}
+set north [concat $north_west core_clk $north_east]
+place_run $north $horizontal north [expr {$die_width / 2}] [llength $north_west]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: no edge for [join $unplaced]"
+}
+
+write_db $build/macros_pins.odb

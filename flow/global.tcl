@@ -1,0 +1,26 @@
+source flow/load.tcl
+
+# PLACEMENT
+# Starts from the placement that ordered the chains, now driven by timing in the slice. The
+# top's timing-driven pass did not finish its first virtual repair in 15 minutes, so the top
+# is placed for wire length and routability and repaired afterwards.
+if {$level eq "rce_slice"} {
+  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+} else {
+  global_placement -skip_initial_place -routability_driven -density 0.60
+}
+
+# REPAIR
+# Both modes hold scan_en by case analysis, which hides its net from repair. It is set
+# free here so that its tree gets buffered like any other net.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
+
+# Cells added by repair join the supply nets
+global_connect
+
+write_db $build/global.odb
