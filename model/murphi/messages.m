@@ -1,29 +1,20 @@
--- Messages between the sequencer, one slice, the write-out arbiter, the swap unit and the tag
--- controller of ALTERF-RCE.
---
--- A link in the RTL is a fixed number of registers, so its content is bounded. Here a sender
--- waits while its link holds DEPTH messages, which bounds the queues without adding a stall
--- that the RTL has, because no unit here ever waits on a full link in a reachable state that
--- the RTL can reach.
--- Each unit takes one message or does one step per rule. Links whose wires have equal latency
--- in the RTL are one ordered queue here: the sequencer's assignments and steered returns to the
--- slice, the slice's request level, abort masks and releases to the swap unit, and the swap
--- unit's grants, answers and acknowledges to the slice. A message that its receiver does not
--- expect in its state is an error. A page is one CTE read and one line beat read, and writes
--- one sector beat and one directory beat. Client writes only hit page P.
+-- Messages between the sequencer, one slice, the write-out arbiter, the swap unit and the tag controller.
 
 const
   ENTRIES: 2;
   IDS: 2;                       -- read ID table entries
   JOBS: 3;                      -- jobs over the whole run
   WRITES: 2;                    -- client writes over the whole run
-  DEPTH: 4;                     -- queue depth of every link
+  DEPTH: 4;                     -- messages a link holds before its sender waits
 
-  -- Protocol decisions, false restores the contract's reading (see FINDINGS.md).
+  -- Protocol rules as built. Each one set to false restores the rule of the first reading of
+  -- the interface, which gives the counterexample listed in FINDINGS.md.
+  GRANT_PIN_TIMING: true;       -- take only a live request, next request after the grant has landed
   COUNT_AT_STEERING: true;      -- the outstanding count falls when a return is steered, not at the port
   WAIT_HELD_BEAT: true;         -- release waits for a beat read from the ring but not yet granted
   TOP_MASKS_TAKEN: true;        -- the swap unit ignores a request level it has already taken
   DISCARD_AT_ABORT: true;       -- an abort empties the pending register at once
+  WAIT_ANSWER_AND_ACK: true;    -- an aborting entry waits for the answer and, if issued, the ack
 
 type
   EntryId: 0..ENTRIES-1;
@@ -58,9 +49,8 @@ type
 
   FromSwap: record
     kind: SliceMessage;
-    entry: EntryId;             -- GRANT, ACK
-    mask: Mask;                 -- ANSWER
-    issued: Mask;               -- ANSWER
+    entry: EntryId;             -- ANSWER, ACK; ghost on GRANT, whose pin has no entry
+    issued: boolean;            -- ANSWER
     ok: boolean;                -- ACK
   end;
 
@@ -126,6 +116,7 @@ var
   level: Mask;                  -- copy of the request level
   aborted: Mask;
   issued: Mask;
+  owed: Mask;                   -- hits not answered yet, answered one at a time, lowest first
   pending: record valid: boolean; entry: EntryId; end;
   outstanding: record valid: boolean; entry: EntryId; end;
 
@@ -134,6 +125,12 @@ var
   ack_link: record valid: boolean; ok: boolean; end;
 
 -- QUEUES
+-- Links whose wires have equal latency in the RTL are one ordered queue: the sequencer's
+-- assignments and steered returns to the slice, the slice's request level, abort masks and
+-- releases to the swap unit, and the swap unit's grants, answers and acknowledges to the slice.
+-- A link in the RTL is a fixed number of registers, so its content is bounded. Here a sender
+-- waits while its link is full, a stall that the RTL does not have, so the run is repeated with
+-- a deeper link to see that the bound hides nothing.
 
 procedure PushSlice(m: ToSlice);
 begin
@@ -252,6 +249,7 @@ begin
     level[e] := false;
     aborted[e] := false;
     issued[e] := false;
+    owed[e] := false;
   endfor;
   pending.valid := false;
   undefine pending.entry;
@@ -264,6 +262,8 @@ begin
 end;
 
 -- SEQUENCER
+-- A page is one CTE read and one line beat read, and writes one sector beat and one directory
+-- beat. Client writes only hit page P.
 
 ruleset page: Page do
 rule "sequencer assigns a job"
@@ -555,7 +555,8 @@ ruleset e: EntryId do
 rule "slice raises its CAS request"
   tracker[e].valid & tracker[e].phase = WRITE & !tracker[e].aborting & tracker[e].directory_beat &
   tracker[e].granted = 0 & !(held.valid & held.entry = e) & !requesting.valid &
-  to_swap_count < DEPTH
+  to_swap_count < DEPTH &
+  (!GRANT_PIN_TIMING | !exists k: 0..DEPTH-1 do k < from_swap_count & from_swap[k].kind = GRANT endexists)
 ==>
 var mask: Mask;
 begin
@@ -628,7 +629,7 @@ end;
 rule "swap unit takes from the slice"
   to_swap_count > 0 & from_swap_count < DEPTH
 ==>
-var m: ToSwap; answer: FromSwap;
+var m: ToSwap;
 begin
   m := to_swap[0];
   for k: 0..DEPTH-2 do
@@ -644,25 +645,23 @@ begin
     if !level[m.entry] then error "withdraw with no request"; endif;
     level[m.entry] := false;
   case ABORT:
-    answer.kind := ANSWER;
-    undefine answer.entry;
-    undefine answer.ok;
     for e: EntryId do
-      answer.mask[e] := m.mask[e];
-      answer.issued[e] := m.mask[e] & issued[e];
       if m.mask[e] then
-        if aborted[e] then error "second abort of one entry"; endif;
+        if aborted[e] | owed[e] then error "second abort of one entry"; endif;
         aborted[e] := true;
+        owed[e] := true;
         if DISCARD_AT_ABORT & pending.valid & pending.entry = e then
           pending.valid := false;
           undefine pending.entry;
         endif;
       endif;
     endfor;
-    PushFromSwap(answer);
   case FREE:
     if pending.valid & pending.entry = m.entry | outstanding.valid & outstanding.entry = m.entry then
       error "entry released while its CAS is in the swap unit";
+    endif;
+    if owed[m.entry] then
+      error "entry released with an abort unanswered";
     endif;
     if level[m.entry] then
       error "entry released with its request level up";
@@ -673,9 +672,25 @@ begin
 end;
 
 ruleset e: EntryId do
+rule "swap unit answers an abort"
+  owed[e] & !exists i: EntryId do i < e & owed[i] endexists & from_swap_count < DEPTH
+==>
+var m: FromSwap;
+begin
+  owed[e] := false;
+  m.kind := ANSWER;
+  m.entry := e;
+  m.issued := issued[e];
+  undefine m.ok;
+  PushFromSwap(m);
+end;
+
+-- The take checks that the slice still shows the request, as the pins do one cycle after the
+-- registered copy.
 rule "swap unit takes a request into the pending register"
   level[e] & !pending.valid & from_swap_count < DEPTH &
-  (!TOP_MASKS_TAKEN | !issued[e] & !aborted[e])
+  (!TOP_MASKS_TAKEN | !issued[e] & !aborted[e]) &
+  (!GRANT_PIN_TIMING | requesting.valid & requesting.entry = e)
 ==>
 var m: FromSwap;
 begin
@@ -683,7 +698,6 @@ begin
   pending.entry := e;
   m.kind := GRANT;
   m.entry := e;
-  undefine m.mask;
   undefine m.issued;
   undefine m.ok;
   PushFromSwap(m);
@@ -705,6 +719,10 @@ var e: EntryId;
 begin
   e := pending.entry;
   if controller.valid then error "second CAS on the port"; endif;
+  if !tracker[e].valid | tracker[e].phase != REQUEST & tracker[e].phase != WAITACK |
+     tracker[e].ack != NO_ACK then
+    error "second CAS of one page";
+  endif;
   outstanding := pending;
   pending.valid := false;
   undefine pending.entry;
@@ -751,7 +769,6 @@ begin
   m.kind := ACK;
   m.entry := outstanding.entry;
   m.ok := ack_link.ok;
-  undefine m.mask;
   undefine m.issued;
   PushFromSwap(m);
   outstanding.valid := false;
@@ -775,39 +792,38 @@ begin
   from_swap_count := from_swap_count - 1;
   switch m.kind
   case GRANT:
-    e := m.entry;
-    if !tracker[e].valid | tracker[e].phase != REQUEST then
-      error "grant for an entry that is not requesting";
-    endif;
-    tracker[e].phase := WAITACK;
-    if requesting.valid & requesting.entry = e then
+    -- one bit: it applies to the request held, and is ignored once that was withdrawn
+    if requesting.valid then
+      e := requesting.entry;
+      if e != m.entry then
+        error "grant taken for another entry";
+      endif;
+      tracker[e].phase := WAITACK;
       requesting.valid := false;
       undefine requesting.entry;
       undefine mask;
       PushSwap(WITHDRAW, e, mask);
     endif;
   case ANSWER:
-    for i: EntryId do
-      if m.mask[i] then
-        if !tracker[i].valid | !tracker[i].aborting | tracker[i].answer != NO_ANSWER then
-          error "answer for an entry that is not waiting for one";
-        endif;
-        if m.issued[i] then
-          if tracker[i].phase != WAITACK then
-            error "answer issued for an entry whose CAS was not granted";
-          endif;
-          tracker[i].answer := ISSUED;
-        else
-          if tracker[i].ack != NO_ACK then
-            error "answer dropped for an entry that has its acknowledge";
-          endif;
-          tracker[i].answer := DROPPED;
-        endif;
+    e := m.entry;
+    if !tracker[e].valid | !tracker[e].aborting | tracker[e].answer != NO_ANSWER then
+      error "answer for an entry that is not waiting for one";
+    endif;
+    if m.issued then
+      if tracker[e].phase != REQUEST & tracker[e].phase != WAITACK then
+        error "answer issued for an entry that never requested its CAS";
       endif;
-    endfor;
+      tracker[e].answer := ISSUED;
+    else
+      if tracker[e].ack != NO_ACK then
+        error "answer dropped for an entry that has its acknowledge";
+      endif;
+      tracker[e].answer := DROPPED;
+    endif;
   case ACK:
     e := m.entry;
-    if !tracker[e].valid | tracker[e].phase != WAITACK | tracker[e].ack != NO_ACK then
+    if !tracker[e].valid | tracker[e].phase != REQUEST & tracker[e].phase != WAITACK |
+       tracker[e].ack != NO_ACK then
       error "acknowledge for an entry that is not waiting for one";
     endif;
     if m.ok then tracker[e].ack := ACK_OK; else tracker[e].ack := ACK_FAIL; endif;
@@ -820,9 +836,10 @@ rule "entry decides its outcome"
   tracker[e].granted = 0 & (!WAIT_HELD_BEAT | !(held.valid & held.entry = e)) &
   (tracker[e].aborting ->
      (tracker[e].answer = DROPPED & tracker[e].phase != LOAD & tracker[e].phase != ENCODE) |
-     (tracker[e].answer = ISSUED & tracker[e].ack != NO_ACK)) &
+     ((tracker[e].answer = ISSUED | !WAIT_ANSWER_AND_ACK) & tracker[e].ack != NO_ACK)) &
   (!tracker[e].aborting ->
-     tracker[e].phase = NOTKEPT | tracker[e].phase = WAITACK & tracker[e].ack != NO_ACK)
+     tracker[e].phase = NOTKEPT |
+     (tracker[e].phase = REQUEST | tracker[e].phase = WAITACK) & tracker[e].ack != NO_ACK)
 ==>
 begin
   if tracker[e].phase = NOTKEPT then

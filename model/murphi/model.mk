@@ -1,6 +1,7 @@
 # MURPHI MODELS
 # Run outside CI. Each verifier exits non-zero when it finds an error.
 
+SHELL := /usr/bin/env bash
 MODEL_BUILD := build/model
 MODEL_THREADS ?= 4
 MODEL_NAMES := messages pipeline
@@ -25,19 +26,22 @@ $(MODEL_BUILD)/%.c: model/murphi/%.m
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c
 	cc -O2 -mcx16 -o $@ $< -lpthread
 
-# Each switch (or pair joined by +) set to false must give the error named beside it.
+# Each switch (or pair joined by +) set to false must give the error named beside it (commas
+# separate alternatives, because the threads can reach either trace first).
 MODEL_VARIANTS := \
   messages:COUNT_AT_STEERING:return.of.another.page \
   messages:WAIT_HELD_BEAT:write.of.a.page.after.its.completion \
-  messages:TOP_MASKS_TAKEN:grant.for.an.entry.that.is.not.requesting \
+  messages:TOP_MASKS_TAKEN:second.CAS.of.one.page \
   messages:DISCARD_AT_ABORT:entry.released.while.its.CAS \
-  pipeline:GRANT_CARRIES_ENTRY:grant.with.no.request \
-  pipeline:TOP_MASKS_TAKEN:grant.for.an.entry.that.is.not.requesting \
-  pipeline:ANSWER_IS_MASK:two.hits.in.one.abort.mask \
-  pipeline:ISSUED_AT_LOAD+ANSWER_CHECKS_PORT:reported.dropped.while.its.CAS.went.out \
-  pipeline:WAIT_ANSWER_AND_ACK:released.with.an.abort.unanswered \
+  messages:GRANT_PIN_TIMING:grant.taken.for.another.entry \
+  messages:WAIT_ANSWER_AND_ACK:abort.unanswered,never.requested.its.CAS \
+  pipeline:GRANT_PIN_TIMING:grant.taken.for.another.entry \
+  pipeline:TOP_MASKS_TAKEN:acknowledge.for.an.entry.that.has.decided \
+  pipeline:CPL_MASKS_TAKEN:completion.record.queued.twice \
+  pipeline:ANSWERS_SERIALIZED:two.hits.in.one.abort.mask \
+  pipeline:ISSUED_AT_LOAD+ANSWER_CHECKS_PORT:reported.dropped.while.its.CAS.went.out,acknowledge.for.an.entry.that.has.decided \
   pipeline:DECIDED_STOPS_COMPARE:released.with.an.abort.unanswered \
-  pipeline:GATE_INCLUDES_VALID:stale.snoop
+  pipeline:VALID_RUNS_FREE:stale.snoop
 
 model-variants:
 	mkdir -p $(MODEL_BUILD)/variants
@@ -56,5 +60,5 @@ model-variants:
 	  fi; \
 	  found=$$(grep -A 2 'error trace for' $$base.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
 	  echo "$$name $$switches: $$found"; \
-	  grep -qE "$$expect" <<<"$$found"; \
+	  grep -qE "$${expect//,/|}" <<<"$$found" || exit 1; \
 	done
