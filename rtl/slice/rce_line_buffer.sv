@@ -10,11 +10,15 @@ module rce_line_buffer (
 );
 
   // STORAGE
-  always_ff @(posedge clk) begin
-    if (line_load) begin
-      line <= line_data;
-    end else if (word_write) begin
-      line[128*word_index +: 128] <= word_data;
+  // Each word has its own write decode, so that every word of the line gets a constant
+  // part-select and its own enable.
+  for (genvar w = 0; w < 8; w++) begin : g_word
+    always_ff @(posedge clk) begin
+      if (line_load) begin
+        line[128*w +: 128] <= line_data[128*w +: 128];
+      end else if (word_write && (word_index == 3'(w))) begin
+        line[128*w +: 128] <= word_data;
+      end
     end
   end
 

@@ -187,11 +187,13 @@ module rce_writeout
   end
 
   // BEAT ASSEMBLY
-  always_ff @(posedge clk) begin
-    if (fetch_active && read_data_valid) begin
-      assembly_data[RING_WORD_BITS*fetch_received[2:0] +: RING_WORD_BITS] <= read_data;
-    end else if (directory_active && dir_word_valid) begin
-      assembly_data[RING_WORD_BITS*dir_word_index +: RING_WORD_BITS] <= dir_word_data;
+  for (genvar w = 0; w < 8; w++) begin : g_assembly_word
+    always_ff @(posedge clk) begin
+      if (fetch_active && read_data_valid && (fetch_received[2:0] == 3'(w))) begin
+        assembly_data[RING_WORD_BITS*w +: RING_WORD_BITS] <= read_data;
+      end else if (directory_active && dir_word_valid && (dir_word_index == 3'(w))) begin
+        assembly_data[RING_WORD_BITS*w +: RING_WORD_BITS] <= dir_word_data;
+      end
     end
   end
 
