@@ -5,9 +5,10 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and who had only
 the requirements and the plan. Rows R1 to R15 are the findings of the design review of the plan.
 Rows C1 to C6 came from a second reading of the plan after those fixes. Every row was serious
-enough to break function, timing or a budget, and every fix is in the plan. The runs named are
-the top bench runs, the slice bench runs, the Murphi models, the floorplan check script and
-sign-off.
+enough to break function, timing or a budget, and every fix is in the plan. Row T1 came from the
+first bench runs on the RTL and is open. The last column names the top bench runs, the slice
+bench runs (marked "slice"), the Murphi models (``make model``), the floorplan check
+(``scripts/check_floorplan.tcl``) and the sign-off checks that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -23,22 +24,24 @@ sign-off.
        inside the third lower-row slice. Moved to a channel it took 10 um of a 50 um spine, and
        the grid removed a bump at the wrong site.
      - serious
-     - Landscape slices, a 546 x 341 um die with a 122 um spine, the keep-out at its nominal
-       place in the spine with 78.6 um above it, and the bump at that site removed.
-     - floorplan check script, sign-off ir with the real bump map
+     - Landscape slices. As built, a 665.4 x 415.8 um die with a 147.1 um spine, the keep-out at
+       its nominal place in the spine 12.4 um above the lower row with 98.6 um above it, and the
+       bump at that site removed.
+     - ``scripts/check_floorplan.tcl``, ``signoff ir`` with the real bump map
    * - R2
      - At 1.2:1 and 53% a portrait slice was 104.9 x 125.8 um, but its west macro column
        needed 130 um, which gave 49.6%.
      - serious
      - Landscape outline, source buffers at the side edges, ring and remap store on the far edge.
-     - floorplan check script
+       As built, 155.8 x 129.9 um at 52.7%.
+     - ``scripts/check_floorplan.tcl``
    * - R3
      - Write-out started only after the keep decision, so a 2 KB page of 16 raw and 16 zero
        lines held a slice 649 cycles (81 cycles a page with eight slices).
      - serious
      - The packed buffer is a ring and the write-out trails the packer (2P port cycles a page).
        The all-2 KB limit below eight slices is listed.
-     - ``workload``, ``worst2k``, slice ``pages`` and ``lines``
+     - ``workload``, ``worst2k`` (see T1), slice ``pages`` and ``lines``
    * - R4
      - With one line buffer the next line passed the encoder before its decision, forcing 16
        source reads a line (97 cycles a page).
@@ -74,14 +77,14 @@ sign-off.
      - serious
      - The synchronized reset is ORed into every gate enable, and the minimum reset length
        counts the enable register, the latch and the registered ``rst_n``.
-     - ``reset_both``, sign-off gatesim from random starts, four-state Icarus run
+     - ``reset_both``, ``signoff gatesim`` from random starts and from all ones
    * - R10
      - A CAS loaded at the end of cycle 4 after a snoop went out while the slice reported the
        page aborted, and the acknowledge then made a reused destination live.
      - serious
      - The swap unit alone decides and answers "dropped" or "issued", and the slice frees the
        entry only on that answer.
-     - Murphi pipeline, ``aborts``
+     - ``make model``, ``aborts``, slice ``abort``
    * - R11
      - A core-side register access during a core-only reset hung or was accepted, and the two
        sides then disagreed.
@@ -93,8 +96,9 @@ sign-off.
      - A page submitted twice sat in two entries of one slice, the abort named one, and the
        other's CAS lost the client's line.
      - serious
-     - The abort carries the slice's 16-bit hit mask.
-     - ``aborts``, Murphi messages
+     - The abort carries the slice's 16-bit hit mask, and the swap unit answers its entries one a
+       cycle, lowest first.
+     - ``aborts``, slice ``abort``, ``make model``
    * - R13
      - An aborted page's buffer was given to the next page while 25 reads were outstanding, and
        their returns filled it.
@@ -106,7 +110,7 @@ sign-off.
        while full load dropped about 5.5%.
      - serious
      - Sign-off counts every SRAM at its full figure and uses the workload's full-load window.
-     - sign-off ir, ``workload`` window figures
+     - ``signoff ir``, ``workload`` window figures
    * - R15
      - Synchronous-reset flops held ``rd_ret_ready``, ``wr_valid`` and ``ts_req_valid`` high
        until the first edge after the reset asserted, so a transfer completed in reset.
@@ -132,14 +136,14 @@ sign-off.
      - serious
      - Interface assumption: the tag controller fails a CAS after a client write to its page in
        that window.
-     - ``aborts``, Murphi pipeline
+     - ``aborts``, ``make model``
    * - C4
      - A page released on a "dropped" answer still had granted beats in the merge tree, and one
        landed after software had reused its set.
      - serious
      - Completion and release only after every beat read from the ring, granted or still held
        on ``wo_valid``, is done, for every outcome.
-     - ``aborts``, slice ``abort``, Murphi messages
+     - ``aborts``, slice ``abort``, ``make model``
    * - C5
      - A reset of one domain zeroed only its own queue pointers, so the other side saw stale or
        phantom entries.
@@ -152,4 +156,11 @@ sign-off.
        could see a transfer half done, and the path was not timed.
      - serious
      - Assertion is synchronized too, so handshake outputs fall on a clock edge.
-     - ``reset_core``, ``reset_fabric``, ``reset_both``, sign-off timing
+     - ``reset_core``, ``reset_fabric``, ``reset_both``, ``signoff slack``
+   * - T1
+     - The all-2 KB stream gave 70.7 to 72.3 cycles a page over ten seeds against the 65 of the
+       packed-port estimate, and two seeds exceed 72. A slice takes about 575 cycles a 2 KB page
+       instead of 520.
+     - serious
+     - Open, being worked on.
+     - ``worst2k``

@@ -326,9 +326,9 @@ ts_req_entry      out 4
 ts_req_page       out 36
 ts_req_old        out 64
 ts_req_new        out 64
-ts_grant          in  1     pulse, request loaded into the swap unit
-ts_abort          out 16    one-cycle hit mask of new hits
-ts_answer_valid   in  1     answer to an abort
+ts_grant          in  1     pulse, request taken into the swap unit, no entry (see Slice rules)
+ts_abort          out 16    one-cycle hit mask of new hits on undecided entries
+ts_answer_valid   in  1     answer to the abort of one entry
 ts_answer_entry   in  4
 ts_answer_issued  in  1     1 issued (await the acknowledge), 0 dropped
 ts_ack_valid      in  1     acknowledge of this slice's CAS
@@ -346,21 +346,27 @@ Slice rules
   free entry, and the entry compares every snoop from the cycle after the assignment reaches the
   slice edge register.
 - A grant (``wo_grant``, ``ts_grant``, ``sq_cpl_grant``) on the pin in cycle *g* takes what was on
-  the slice's pins in cycle *g* − 1. The top ignores the slice's pins in cycles *g* and *g* + 1, and the slice
-  shows its next beat or request, or valid low, from *g* + 2.
-- The swap unit takes a request only if ``ts_req_valid`` is still high with the same entry in
-  the cycle before the grant, so a withdrawn request is never taken. Requests of an entry that
-  the unit holds as pending, on the port, issued or aborted are ignored until that entry's
-  ``ts_free``.
-- The swap unit sends at most one answer a slice a cycle, lowest entry first when several
-  entries of one mask hit. It holds an acknowledge until the entry's answer has gone out. An abort
-  that reaches it after the acknowledge is answered "issued", so the slice must take an answer
-  after the acknowledge of the same entry.
-- The slice records every ``ts_grant``, also on an aborting entry, which then waits for an
-  acknowledge. It takes an acknowledge in the same cycle as the answer. A granted entry answered
-  "dropped" ends with outcome 3. An entry whose outcome is decided stops comparing, and a hit in
-  the cycle of the decision is still answered and keeps the decided outcome.
+  the slice's pins in cycle *g* − 1. The top ignores the slice's pins in cycles *g* and *g* + 1,
+  and the slice shows its next beat or request, or valid low, from *g* + 2.
+- ``ts_grant`` names no entry. A grant in cycle *g* takes a request that was on the pins with the
+  same entry in cycles *g* − 2 and *g* − 1, so a withdrawn request is never taken. Requests of an
+  entry that the swap unit holds as pending, on the port, issued or aborted are ignored until
+  that entry's ``ts_free``.
+- After a grant or a withdrawal ``ts_req_valid`` stays low for at least two cycles. A request is
+  withdrawn in the cycle after the ``ts_abort`` pulse that hits it. A grant that reaches the slice
+  while it holds no request is ignored, and the entry's outcome then follows the answer.
+- Each answer names one entry. The swap unit sends at most one answer a slice a cycle, two cycles
+  after the ``ts_abort`` pulse, and answers the hits of one mask one a cycle, lowest entry first.
+  Acknowledges are not held back for answers, so the slice takes an answer and an acknowledge of
+  one entry in either order or in the same cycle.
+- An aborting entry decides after its answer and, if the answer is "issued", after its
+  acknowledge. "Dropped" gives outcome 3. An entry whose outcome is decided stops comparing, and a
+  hit in the cycle of the decision keeps the decided outcome and holds ``ts_free`` until its
+  answer is in.
 - After ``sq_cpl_grant`` the slice pulses ``ts_free_valid`` and frees the entry. It presents the
-  record only when every beat of the page that the write-out read from the ring, whether granted
-  or still held on ``wo_valid``, has come back as ``wo_done``, for every outcome. No beat of the
-  page follows.
+  record only when no beat of the page is assembled or held on ``wo_valid`` and every granted beat
+  has come back as ``wo_done``, for every outcome. No beat of the page follows, and records may
+  leave in another order than the assignments.
+- ``sq_buf_abort`` comes at once for a page aborted while loading, and at the encoder's page end
+  for a page that the encoder stopped. A loaded page that is aborted before the encoder takes it
+  is still taken and stopped at once.

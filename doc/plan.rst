@@ -172,6 +172,13 @@ read latency of up to about 240 cycles even on all-2 KB pages.
 the CAS round trip must stay under about 60 cycles, which leaves room for the request and
 acknowledge registers. The bench's tag store answers in 8 to 40 cycles.
 
+**Measured.** The all-2 KB run (``worst2k``) gives 70.7 to 72.3 cycles a page over ten seeds
+(mean 71.7) with an L2 latency of 12 to 90 cycles and both ports always ready, against the 65 of
+the packed-port estimate, and two seeds exceed 72. The read port is busy in 90 to 93% of its
+slots, and pages start in groups of eight about 575 cycles apart, so a slice takes about 575
+cycles a 2 KB page instead of 520. With a latency of 12 to 20 cycles the run gives 69.6 to 71.1,
+and the mixed ``workload`` run gives 67.4 to 68.1. The gap to the estimate is open.
+
 Snoop abort
 ===========
 
@@ -183,8 +190,8 @@ full cycle.
 Cycle Where              Step
 ===== ================== ==================================================================
 0     west pins          snoop port register captures ``snp_valid`` and ``snp_addr[47:12]``
-1     spine centre       broadcast register, fanned out to every slice (gated when no slice
-                         is busy and it holds no snoop)
+1     spine centre       broadcast register, fanned out to every slice. Its page bits are
+                         gated when no slice is busy, and its valid bit is loaded every cycle.
 2     slice edge         slice snoop input register (``sn_valid``, ``sn_page``)
 3     slice              page compared with every valid entry, straight into the ``ts_abort``
                          register (hit mask of entries not already aborting), entries marked
@@ -192,87 +199,98 @@ Cycle Where              Step
 4     west end of spine  swap unit abort register of that slice. The slice clears its own
                          ``ts_req_valid`` for the entry (low at its pin from cycle 5).
 5     swap unit          ``aborted`` set, the D input of the ``ts_req_valid`` port register
-                         cleared for that entry, answer "issued" or "dropped" formed
+                         cleared for that entry, first answer formed (on the slice pins in
+                         cycle 6)
 6     west pins          no CAS of the page on ``ts_req_``
 ===== ================== ==================================================================
 
 The swap unit alone decides the outcome. A CAS that is on ``ts_req_`` in cycle 5 or earlier has
-been issued, and the unit answers "issued". The slice then waits for the acknowledge. Any other
-pending CAS of an aborted entry is discarded and answered "dropped", and the slice completes the
-page with outcome 3 once every beat of it that the write-out read from the ring has been accepted
-on the write port.
-The hit mask covers a page that software submitted twice to one slice.
+been issued, and the unit answers "issued". The slice then waits for the acknowledge, which may
+reach it before or after the answer. A pending CAS of an aborted entry is discarded in the cycle
+after its ``aborted`` bit is set, whether or not another CAS is outstanding, and answered
+"dropped". The slice then completes the page with outcome 3 once every beat of it that the
+write-out read from the ring has been accepted on the write port.
+
+The hit mask covers a page that software submitted twice to one slice. An answer names one entry,
+so the swap unit answers the hits of one mask one a cycle, lowest entry first. Their ``issued``
+bits cannot change meanwhile, because an aborted entry is never loaded.
 
 An issued CAS can therefore race a client write by up to 5 cycles. The tag controller closes
 that window. It must fail a CAS if a client write to its page was on ``snp_`` in any cycle from
 five cycles before the CAS request up to the cycle in which the swap takes effect.
 
 A snoop also stops the page's reads and packing. A page still loading stops its reads, and its
-buffer is freed only when its outstanding reads are back, those returns being dropped at
-steering. A page being encoded stops at the next line boundary or sooner, and the write-out
-discards the page's ring words that it has not read yet.
+buffer is freed only when its outstanding reads are back. The count falls as a return leaves the
+return queue, and a return for a buffer that is not loading is dropped there. A page being
+encoded stops at the next line boundary or sooner, and the write-out discards the page's ring
+words that it has not read yet.
 
 Model checking
 ==============
 
-The snoop, abort and swap protocol is checked with Rumur before the tracker, swap unit and
-sequencer RTL is final (``make model``, outside CI). Both models are at the smallest size at which
-requests collide. Cycle numbers count from the client write on ``snp_`` in cycle 0.
+The snoop, abort and swap protocol is checked with Rumur on the interface as built (``make
+model``, outside CI). Both models are at the smallest size at which requests collide. Cycle
+numbers count from the client write on ``snp_`` in cycle 0.
 
 - ``model/murphi/pipeline.m`` takes one rule a core cycle. It holds every register of the table
-  above, the tracker table, the swap unit's ``aborted`` and ``issued`` bits, its pending and
-  outstanding CAS, its round-robin pointer and the slice edge registers on the grant, answer,
-  acknowledge and completion paths, with only the stalls stated here. Its size is two slices of
-  two entries, pages P and Q, three jobs and two client writes, and a page is abstract (busy, then
-  kept).
+  above, the tracker's entry flags, request state machine and release register, and the slice
+  edge registers on the grant, answer, acknowledge and completion paths. In the swap unit it holds
+  the request copy registers, the ``aborted`` and ``issued`` bits, the owed answers, the pending,
+  port and outstanding registers and the round-robin pointer. Its size is two slices of two
+  entries, pages P and Q, three jobs and two client writes, and a page is abstract (busy, then
+  written, kept unless aborted).
 - ``model/murphi/messages.m`` takes one message or step a rule. It covers assignment, read
   requests and in-order returns through the return queue (with an abort in mid-load), beats held
-  on ``wo_valid`` with their grants and ``wo_done``, the CAS request, grant, port and
-  acknowledge, client writes, abort masks, answers, release and completion. Its size is one slice
-  of two entries, one source buffer, two read IDs, three jobs and two writes. A message that its
-  receiver does not expect in its state is an error.
+  on ``wo_valid`` with their grants and ``wo_done``, the CAS request with its grant and
+  withdrawal, the port and the acknowledge, client writes, abort masks, single-entry answers,
+  release and completion. Its size is one slice of two entries, one source buffer, two read IDs,
+  three jobs and two writes. A page reads its CTE and one beat and writes one sector beat and its
+  directory beat.
 
-In both the tag controller fails a CAS of a page written from five cycles before its request up
-to the swap, and may pass or fail any other CAS. The models check the following.
+In both models the tag controller fails a CAS of a page written from five cycles before its
+request up to the swap, and may pass or fail any other CAS. The models check the following.
 
 - Ownership. An entry is released once, never with an abort unanswered or its CAS still in the
-  swap unit. A completion is queued once, and a buffer gets only its own page's returns.
+  swap unit. A completion is queued once, a buffer gets only its own page's returns, and a grant
+  is taken for the entry that the swap unit took.
 - Data. No CAS succeeds for a page written after its reads started unless the swap took effect
   first. A page with outcome 3 never had its CAS on the port, no write of a page follows its
   completion, and the compare never sees a stale snoop.
 - Order. One CAS is outstanding, the acknowledge returns to the entry of the outstanding CAS, and
   ``wo_done`` follows grant order.
-- Deadlock. Every waiting entry has its message on the way (pipeline), and every page can
-  complete from every state (messages).
+- Deadlock. Every waiting entry has its message on the way (pipeline, as invariants), and every
+  page can complete from every state (messages, by Rumur's liveness check).
 
-Both models pass at the sizes of ``make model``, on 4 threads with ``cc -O2 -mcx16``.
+Both runs of ``make model`` pass on 4 threads with ``cc -O2 -mcx16``. The whole target takes
+6 min 11 s with both compiles.
 
-=============== ========= =========== ============================= ========
-Model           States    Rules fired Time                          Result
-=============== ========= =========== ============================= ========
-``pipeline.m``  2,556,269 7,138,402   53 s                          no error
-``messages.m``  4,886,023 20,042,156  83 s, with the liveness proof no error
-=============== ========= =========== ============================= ========
+=============== ========= =========== ============================ ========
+Model           States    Rules fired Time                         Result
+=============== ========= =========== ============================ ========
+``messages.m``  7,429,168 30,765,231  142 s, with the liveness run no error
+``pipeline.m``  9,859,288 23,065,633  203 s                        no error
+=============== ========= =========== ============================ ========
 
-Larger runs outside ``make model`` also passed: the pipeline with four jobs and one write
-(5,637,714 states, 273 s on 2 threads) and the message model with links 5 deep (5,009,733
-states, 151 s on 1 thread). The runs leave out the following.
+The runs leave out the following.
 
-- A third page in slice 0 while two are in flight. Four jobs with two writes did not finish in
-  15 minutes, so ``make model`` runs three jobs. The four-job run adds entry reuse next to a
-  two-entry hit, with one write.
-- Two environment events in one cycle besides the write. An assignment, encoder progress, the
-  swap, an acknowledge and a completion grant never fall in one cycle, while the write is free in
-  every cycle and alone decides an outcome against the fixed pipeline.
+- Two environment events in one cycle besides the write. An assignment, page progress, the swap,
+  an acknowledge and a completion grant never fall in one cycle, while the write is free in every
+  cycle.
 - Two slices aborting in one cycle, because slice 1 takes only page Q. Each slice has its own
-  abort and answer registers, so the slices share only the pending and port registers.
+  abort and answer registers, so the slices share only the request take, the pending and port
+  registers and the acknowledge path.
 - Not-kept pages, read returns and write-out beats in the pipeline model, which abstracts the
-  page. They are in the message model, with one slice and one source buffer.
-- A liveness proof of the pipeline, which did not finish. Its deadlock check is a set of
-  invariants instead.
+  page. They are in the message model, which has one slice and one source buffer and stands for
+  the pin timing by two guards (a request is taken only while the slice still shows it, and the
+  next request rises only after the grant has landed) without counting cycles.
+- The sequencer's clock enables, which both models reduce to "a slice is busy or an assignment is
+  on its way".
+- A fourth job. Three jobs is the smallest run in which two pages of one slice and a page of the
+  other collide in the swap unit, and a four-job run was not repeated on the protocol as built.
 
-Ten rules as first written failed. Each failure is kept as a switch in its model, and setting the
-switch to false brings the trace back (``make model-variants``).
+Eleven rules as first written failed. Each is kept as a switch in its model, and setting the
+switch to false brings the trace back (``make model-variants``, thirteen runs in 3 min 22 s on
+4 threads).
 
 .. list-table::
    :header-rows: 1
@@ -280,67 +298,110 @@ switch to false brings the trace back (``make model-variants``).
 
    * - Switch
      - Failing trace
-     - Rule adopted
-   * - GRANT_CARRIES_ENTRY
-     - A request taken in cycle 2 is withdrawn by the compare in cycle 3, and its grant reaches the
-       slice in cycle 4 when a second entry raises its request, which takes the grant and waits
-       forever.
-     - A grant names the entry it took. The slice records a grant on an aborting entry (it then
-       waits for an acknowledge), and an answer "dropped" on a granted entry gives outcome 3.
+     - Rule as built
+   * - GRANT_PIN_TIMING
+     - A request on the pins from cycle 3 is taken in cycle 4 and withdrawn from cycle 5. The grant
+       reaches the tracker in cycle 6, when a second entry has raised its request, which takes the
+       grant and waits forever.
+     - ``ts_grant`` is one bit. The swap unit takes a request only if the pins show the same entry
+       in two cycles running. The tracker leaves its pins low for two cycles after a grant or a
+       withdrawal and ignores a grant while it holds no request.
    * - TOP_MASKS_TAKEN
-     - A valid held across the registered slice edge is taken again in the cycle after its grant,
-       giving a second CAS or a second completion.
-     - The swap unit ignores a request whose entry is pending, on the port, ``issued`` or
-       ``aborted``, and no arbiter grants a slice in the two cycles after granting it.
-   * - ANSWER_IS_MASK
+     - A request still on the pins after its grant is taken again, giving a second CAS.
+     - The swap unit ignores a request whose entry is pending, issued or aborted until its
+       ``ts_free``. The write-out arbiter skips a granted slice for two cycles.
+   * - CPL_MASKS_TAKEN
+     - A completion record still on the pins after its grant is queued twice.
+     - The completion arbiter skips a granted slice for three cycles, one more than the write-out
+       arbiter because of its input register.
+   * - ANSWERS_SERIALIZED
      - A page in entries 0 and 1 of one slice is hit by one write, and one answer names one entry.
-     - Both entries of a mask are answered.
+     - The swap unit keeps the unanswered hits and answers one a cycle, lowest entry first.
    * - ISSUED_AT_LOAD, ANSWER_CHECKS_PORT
      - A CAS loaded at the end of cycle 4 is on the port in cycle 5, while ``issued`` taken from
        the port register is still clear, so the answer says "dropped".
      - ``issued`` is set on the edge that loads the port register, and the answer also looks at the
        port register.
-   * - WAIT_ANSWER_AND_ACK
-     - A CAS in cycle −1 fails at once, the acknowledge meets the compare in cycle 3, and the entry
-       is released with its abort unanswered.
-     - An aborting entry decides after the answer, and after the acknowledge too if the answer is
-       "issued", in either order.
    * - DECIDED_STOPS_COMPARE
-     - A decided entry still compares in the cycle of its release, and a late ``aborted`` bit
-       discards the CAS of the next page in that entry, which then waits forever.
-     - A decided entry stops comparing. A hit in the cycle of the decision is still answered and
-       the entry waits for it.
-   * - GATE_INCLUDES_VALID
+     - A decided entry still compares in the cycle of its release, and the late abort leaves it
+       freed with its abort unanswered.
+     - A decided entry stops comparing. A hit in the cycle of the decision keeps the outcome, and
+       ``ts_free`` waits for its answer.
+   * - VALID_RUNS_FREE
      - The broadcast register loads a write as the last busy slice frees, its gate closes, and the
        stale snoop aborts a later job of the page.
-     - The broadcast register never holds a snoop with its gate closed.
+     - Only the page bits of the broadcast register are gated. Its valid bit is loaded every cycle.
    * - DISCARD_AT_ABORT
      - A pending CAS is discarded only when the port is free, ``ts_free`` clears ``aborted`` first,
        and the CAS goes out for a released entry.
-     - A pending CAS of an aborted entry is discarded in the cycle after ``aborted`` is set.
+     - A pending CAS of an aborted entry is discarded in the cycle after ``aborted`` is set, whether
+       or not a CAS is outstanding.
    * - COUNT_AT_STEERING
      - The outstanding count falls when a return is taken on ``rd_ret_``, so an aborted buffer is
        freed with its CTE still queued and the next page gets it.
-     - The outstanding count and the ID are released when a return leaves the return queue.
+     - The count falls when a return leaves the return queue, and a return for a buffer that is not
+       loading is dropped there. The ID is freed as the return enters the queue.
    * - WAIT_HELD_BEAT
      - A beat held on ``wo_valid`` but not granted is granted after a not-kept page is released, so
        the page is written after its completion.
-     - Release waits until every beat read from the ring, held or granted, is back as ``wo_done``.
+     - The write-out retires a page only with no beat assembled or held, and release waits until
+       every granted beat is back as ``wo_done``.
+   * - WAIT_ANSWER_AND_ACK
+     - A failed acknowledge arrives before the answer, and the entry is released while the swap
+       unit still owes it an answer.
+     - An aborting entry decides after its answer and, if the answer is "issued", its acknowledge,
+       in either order.
 
-Two of these rules are realised at the ports in another form. ``ts_grant`` stays one bit, and
-the swap unit takes a request only if the same entry is on the slice's pins in the cycle before
-the grant, so the slice can name the entry from what it drove. The answer stays one entry wide,
-and the swap unit answers the entries of one mask one a cycle, lowest first, holding each
-acknowledge until its entry's answer is out. The models check the grant-entry and mask forms, not
-these, and that difference is still open. The RTL keeps the broadcast register's valid bit on the
-free-running clock, which meets the gate rule.
+The pipeline model finds no trace for WAIT_ANSWER_AND_ACK alone, because its release path is
+longer than the six cycles from hit to answer. The rule is kept so that the protocol does not rest
+on that latency.
 
-Every trace is a bench case of the ``aborts`` run or the slice ``abort`` run. Among them are a CAS
-on the port in cycles 3, 4 and 5 after the write (issued, failed by the tag store, outcome 4), a
-request that would put the CAS in cycle 6 (no CAS, outcome 3), a page submitted twice to one
-slice, a pending CAS behind another slice's slow acknowledge, an abort in mid-load with returns
-held in the return queue, and ``wr_ready`` held low while a page ends with a beat on
-``wo_valid``.
+Each trace is a bench case, named below by its switch. Every run of both benches also checks
+one completion a page, and every top run one CAS a page.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Switch
+     - Case and expected result
+     - Run
+   * - GRANT_PIN_TIMING, WAIT_ANSWER_AND_ACK
+     - Request on the pins as the snoop lands and CAS in cycle 3 or 4, failed at once. Outcome 4,
+       one release.
+     - ``aborts``, slice ``abort``
+   * - TOP_MASKS_TAKEN
+     - Acknowledge after up to 40 cycles. One ``ts_req_valid`` pulse a page.
+     - every top run
+   * - CPL_MASKS_TAKEN
+     - Pages ending in consecutive cycles. One completion a page.
+     - every run
+   * - ANSWERS_SERIALIZED
+     - One page twice in one slice, one write. Answers one a cycle, outcome 3 for both.
+     - ``aborts``, slice ``abort``
+   * - ISSUED_AT_LOAD, ANSWER_CHECKS_PORT
+     - CAS in cycle 5. Answer "issued", the tag store fails it, outcome 4. No CAS in cycle 6 or 7.
+     - ``aborts``
+   * - DISCARD_AT_ABORT
+     - CAS held pending, then hit. Never on the port, outcome 3.
+     - slice ``abort``, with the bench's swap unit
+   * - COUNT_AT_STEERING
+     - Abort in mid-load, next page in that buffer. It gets only its own returns.
+     - ``aborts``, slice ``abort``
+   * - DECIDED_STOPS_COMPARE
+     - Acknowledge three cycles before a hit reaches the compare. No abort, outcome 0 or 1.
+     - none of its own
+   * - VALID_RUNS_FREE
+     - Write as the last busy slice frees, then the page submitted. Not aborted.
+     - none of its own
+   * - WAIT_HELD_BEAT
+     - ``wr_ready`` low while a not-kept page ends with a beat on ``wo_valid``. The beat is written
+       before the completion.
+     - none of its own
+
+The three cases marked "none of its own" are reached only if the random snoops of ``aborts``
+happen to set them up. The mid-load abort in ``aborts`` runs with ``rd_ret_ready`` free, not held
+low.
 
 Units
 =====
@@ -350,15 +411,16 @@ Level  Unit                   Contents
 ====== ====================== =================================================================
 top    sequencer              job pop (not in drain), slice choice, read request issue with the
                               spacing rule, 128-entry ID table, per-buffer state and outstanding
-                              counts (released at steering), return steering, per-slice clock
-                              enable registers
+                              counts (counted down as a return leaves the return queue), return
+                              steering, per-slice clock enable registers
 top    return queue           4 beats after the read return port register, per-slice 4-cycle
                               spacing, registered ``rd_ret_ready``
 top    write-out arbiter      round-robin grant, pipelined 512-bit merge tree in the spine, write
                               port register with skid, ``wo_done`` in grant order
-top    snoop broadcast        snoop port register, gated broadcast register
+top    snoop broadcast        snoop port register, broadcast register with gated page bits
 top    swap unit              per entry ``aborted`` and ``issued`` bits, one pending CAS, one
-                              outstanding CAS, abort answers, acknowledge return
+                              outstanding CAS, abort answers one entry a cycle, acknowledge
+                              return
 top    completion arbiter     round-robin into the completion queue, PAGES_DONE and
                               PAGES_ABORTED
 top    control                AHB-Lite slave, registers, register handshake, job and completion
@@ -470,39 +532,44 @@ Floorplan
 Slice
 -----
 
-The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, about
-126 x 105 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5. The
-source buffers stand upright at the west and east edges against the far (south) edge with their
-pins facing inward, the west one mirrored about y. The packed ring and the remap store stand on
-the far edge between them, also upright, with their pins turned towards the middle. We keep every
-macro at R0 or MY so that its M4 pins stay on a horizontal layer. The datapath runs from the pin
-edge (read-in, tracker, write-out) towards the far edge (encoder, packer).
+The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, 155.844 x
+129.870 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5, with
+``clk`` in the middle, the ``rr_``, ``sn_`` and ``ts_`` pins west of it and the ``wo_`` and ``sq_``
+pins east of it. The source buffers stand upright at the west and east edges against the far
+(south) edge with their pins facing inward, the west one mirrored about y. The packed ring and the
+remap store stand on the far edge either side of a 12 um channel at the middle, also upright,
+with their pins turned towards the middle. We keep every macro at R0 or MY so that its M4 pins
+stay on a horizontal layer. The datapath runs from the pin edge (read-in, tracker, write-out)
+towards the far edge (encoder, packer).
 
 Top
 ---
 
 The top is a rectangle of 1.6:1 on M1 to M7, with M8 and M9 for power only. For eight slices it
-is about 546 x 341 um (186,000 um²).
+is 665.388 x 415.800 um (276,700 um²).
 
 - Two rows of four slices with 12 um channels. The lower row is unflipped and the upper row is
   mirrored about x, so every slice turns its pin edge to the spine.
 - From south to north: a 6 um strip for the read and write port registers, the lower row
-  (y 6 to 111), the spine (y 111 to 233, 122 um), the upper row (y 233 to 338) and a 3 um margin.
-  The lower-row slices start at x = 3, 141, 279 and 417.
+  (y 6 to 135.9), the spine (y 135.9 to 282.9, 147.1 um), the upper row (y 282.9 to 412.8) and a
+  3 um margin. The slices of each row start at x = 3, 170.8, 338.7 and 506.5.
 - The south port buses reach the spine on M7 over the lower row, the only layer that the top has
   over a slice. AHB-Lite and scan pins sit on the north edge, with their registers at the head of
   the upper row's middle channel. Snoop and swap pins sit on the west edge at the spine.
 - The top's units sit in the spine: snoop and swap at the west end, and the sequencer, clock
-  root, per-slice gates and merge root at the centre (273, 172).
+  root, per-slice gates and merge root at the centre (332.7, 209.4).
 - The package keep-out (36 x 36 um) is centred at 60% of the width and 40% of the height,
-  (327.6, 136.4), so it spans x 309.6 to 345.6 and y 118.4 to 154.4. That lies in the spine,
-  7.4 um above the lower row, with 78.6 um of spine above it for the buses that bend around it.
-  It gets placement and routing blockages on M1 to M7, and the bump site inside it is removed.
-- The keep-out sits over slice-local x 30.6 to 66.6 um of the third lower-row slice's pin edge.
-  The wires to those pins run in the 7.4 um gap on M4 and M6 (about 150 tracks at 70%, from each
-  side), so the slice pin plan puts at most 300 pins in that span.
-- With six or seven slices the same rules give a narrower die, which is redrawn before it is
-  taken.
+  (399.2, 166.3), so it spans x 381.2 to 417.2 and y 148.3 to 184.3. That lies in the spine,
+  12.4 um above the lower row, with 98.6 um of spine above it for the buses that bend around it.
+  It gets a placement blockage, routing blockages on M1 to M7 and no rows, and the bump site
+  inside it is removed.
+- The keep-out sits over slice-local x 42.5 to 78.5 um of the third lower-row slice's pin edge,
+  where the pin plan puts 557 pins, most of them ``rr_data``. Their wires turn east or west in
+  the 12.4 um gap on M4 and M6, which holds about 318 tracks at 70% on each side, 636 in all.
+- The slice count stays at eight. Six slices would give a die of about 498 x 311 um whose
+  keep-out, centred 124 um up, falls on the lower row (which ends at 135.9 um). Seven slices need
+  the width of a row of four, so they take the eight-slice die. The counts are in *Slice count
+  after the first synthesis*.
 
 Clock structure
 ===============
@@ -511,7 +578,7 @@ Clock structure
 spine centre. The scan mux, the per-slice root gates (``rce_icg``, enable = sequencer enable
 register | core reset, test_enable = ``scan_en``) and the broadcast register's gate sit there.
 The sequencer's enable registers are placed beside the gates. Each slice's ``clk`` pin is at the
-middle of its pin edge, 130 to 270 um of route from the gates. The top's tree is balanced
+middle of its pin edge, 157 to 325 um of route from the gates. The top's tree is balanced
 against the slice's insertion delay from its Liberty view and checked by flat timing of both
 levels. The fabric tree is local to the AHB slave and the queue ends at the north of the spine
 centre.
@@ -523,8 +590,8 @@ Power grid
 ==========
 
 - Bumps of each rail at 50 um pitch on M9, with VDD at (25 + 50i, 25 + 50j) um and VSS offset by
-  25 um in both directions. They are the grid's sources in sign-off. The VDD site at (325, 125)
-  lies in the keep-out and is removed. No VSS site falls inside it.
+  25 um in both directions. They are the grid's sources in sign-off. The VSS site at (400, 150)
+  lies in the keep-out and is removed. No VDD site falls inside it.
 - M8 and M9 straps cover the whole die, M7 straps over the slices connect down to the slices'
   M6 straps (the slice's power pins), and M5/M6 straps with M1/M2 rails serve the spine and the
   strips.
@@ -536,29 +603,73 @@ Power grid
 - The kit's SRAM views carry their own clock energy, which sign-off adds, so the drop is
   over-estimated unless a run-time copy of each view leaves it out.
 - An idle slice has its clock gated at the root and every SRAM enable low. The broadcast
-  register is gated when no slice is busy.
+  register's page bits are gated when no slice is busy.
 
 Budgets
 =======
 
-**Slice outline.** 26,000 cells at about 0.12 um² are 3,120 um², and the four macros are
-2 × 16.72 × 84 + 16.72 × 42 + 16.72 × 21.6 = 3,872 um². At 53% that is 13,190 um², which at
-1.2:1 gives 125.8 x 104.9 um, rounded to 126 x 105 um (52.9%). The far edge then holds 97 um of
-macros across its 126 um, and the source buffers leave 21 um of their side edges free towards the
-pin edge.
+**Slice outline.** The first synthesis (``make synth-slice``) gave 40,551 cells with 5,450 um²
+of standard cells, 9,162 flops and 184 inferred clock gates. The plan's estimate of 26,000 cells
+(3,120 um²) had given 126 x 105 um. The flops become scan flops of the same flavour, which brings
+the cells to 6,205 um². Placement repair adds about 4% and taps 1%, and the four macros are
+2 × 16.72 × 84 + 16.72 × 42 + 16.72 × 21.6 = 3,872 um². At 53% that is
+(6,205 × 1.05 + 3,872) / 0.53 = 19,600 um² of core, which at 1.2:1 on the row and site grid is
+153.468 x 127.710 um. About 1.1 um all round for the pins gives the die of 155.844 x 129.870 um
+(1.200:1). The placed slice (``make place-slice``) has 45,549 instances, 2,433 of them taps, at
+52.7%. The far edge holds 67 um of macros across its 153.5 um, and the source buffers leave
+43.7 um of their side edges free towards the pin edge.
 
 **Slice pins.** The ports add up to 1,484 pins (688 in, 796 out), of which 1,024 are the read and
-write data. The 126 um edge has 3,500 tracks on M3 and 2,625 on M5, so a pin on every third
-track of either layer gives about 2,040 places.
+write data. The 155.8 um edge has 4,329 tracks on M3 and 3,247 on M5, so a pin on every third
+track of either layer gives about 2,520 places.
 
-**Top outline.** Four slices and three channels are 4 × 126 + 3 × 12 = 540 um, plus 3 um at each
-side, 546 um. At 1.6:1 the height is 341 um, which leaves 341 − 2 × 105 − 6 − 3 = 122 um of
-spine.
+**Slice port budgets.** Every slice port is registered at the slice edge, so the cycle is split
+at the pin. The external delays are set against the mean clock arrival at the slice's registers
+(``at_mean_arrival clk``), with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load on every port.
+``scan_en`` is held by case analysis (0 in ``func``, 1 in ``shift``).
 
-**Spine wires.** The read broadcast (512), the write merge (512), the snoop (48), the swap
-(about 170) and sequencer and control wires (about 150) come to about 1,400 wires. M4 (48 nm
-pitch) and M6 (64 nm) give 36.5 tracks a um, 25.5 at 70%, so the buses need about 55 um of
-spine. The 78.6 um above the keep-out holds them with 23 um to spare.
+===== ========================================== ========= ========= ========== ==========
+Mode  Ports                                      Input max Input min Output max Output min
+===== ========================================== ========= ========= ========== ==========
+func  every input but ``clk`` and ``scan_en``,   650 ps    0         650 ps     0
+      every output
+shift the same                                   4,000 ps  0         4,000 ps   0
+===== ========================================== ========= ========= ========== ==========
+
+At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
+
+- Inside the slice an input path is the port buffer (about 25 ps), up to 15 um of wire to the
+  edge register (about 10 ps), the scan flop's setup (about 30 ps) and the spread of the edge
+  registers around the mean arrival (30 ps), about 105 ps with the derate.
+- An output path is the scan flop's clock-to-output (about 70 ps), the output buffer and its wire
+  to the pin (about 35 ps) and the same 30 ps spread, about 140 ps with the derate.
+- The slice keeps 909 − 27 − 650 = 232 ps on each side, about 1.6 times its need, so hold
+  buffers at its inputs and placement spread do not eat into the top's share.
+- The top gets 650 ps, about 72% of the period, for its register's clock-to-output, the spine
+  wire with repeaters and setup. The longest such wire runs from the ``ts_`` pins of the east
+  slices (x about 540 um) to the swap unit at the west end of the spine, about 600 um.
+- A minimum of 0 at the inputs means that the slice fixes hold at its own edge registers, so the
+  top needs only a clock-to-output above the 8 ps hold uncertainty. A minimum of 0 at the outputs
+  asks the same 8 ps of the slice.
+
+**Top outline.** Four slices and three channels are 4 × 155.844 + 3 × 12 = 659.4 um, plus 3 um
+at each side, 665.388 um on the site grid. At 1.6:1 the height is 415.8 um on the row grid,
+which leaves 415.8 − 2 × 129.87 − 6 − 3 = 147.1 um of spine. The floorplan stage of ``make
+place-top`` builds this die from the placed slice's abstract, and the top's own first synthesis
+(``make synth-top``, slices as black boxes) gave 42,416 cells.
+
+**Keep-out.** The keep-out's centre at 60% and 40% of the die is (399.2, 166.3) um, so its lower
+edge at y 148.3 lies 148.3 − (6 + 129.87) = 12.4 um above the lower row and its upper edge leaves
+(415.8 − 3 − 129.87) − 184.3 = 98.6 um of spine above it.
+
+**Spine wires.** The buses that pass above the keep-out are those of the four slices whose pins
+lie east of it (the write, sequencer and completion pins of the third and fourth slice of each
+row, and the swap pins of the fourth). They are the read broadcast (about 530 wires), the write
+beats (548 wires, once they are ORed into one beat east of the keep-out), two swap buses (2 ×
+200, because the swap unit takes each slice's request on its own bus), the snoop broadcast (37)
+and the sequencer, completion, clock, scan and reset wires (about 380), about 1,900 wires. M4
+(48 nm pitch) and M6 (64 nm) give 36.5 tracks a um, 25.5 at 70%, so they need about 75 um of the
+98.6 um, which leaves about 24 um.
 
 **IR drop.** The requirement is 3% per rail at 1.25 times full-load power, shared as 0.75% in the
 slice and 2.25% in the top because the drops add. The slice's current runs a few um from the
@@ -589,15 +700,17 @@ trees are built.
 ======================= =============================================== ==========================
 Item                    Target                                          Where checked
 ======================= =============================================== ==========================
-setup                   SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty      sign-off, both levels,
-                                                                        both modes
-hold                    SS and FF, 8 ps uncertainty                     sign-off
+setup                   SS 0.63 V 100 C, 5% OCV, 27 ps uncertainty      ``signoff slack``, both
+                                                                        levels, both modes
+hold                    SS and FF, 8 ps uncertainty                     ``signoff slack``
 period                  909 ps core, 2.0 ns fabric, 10 ns shift         sign-off limits
-cells                   26,000 a slice, 15,000 in the top (223,000)     first synthesis sets N
-SLVT                    at most 32% of cells at each level              own script
-utilization, aspect     slice 53% and 1.2:1, top 1.6:1, 12 um channels  floorplan check script
-IR drop                 0.6% slice, 1.8% top at full load               sign-off ir
-throughput              72 cycles a page, 8 cycles a line               bench figures
-abort latency           no CAS of the page from cycle 6                 bench and Murphi model
+cells                   52,000 a slice, 30,000 in the top, synthesized  ``signoff size``
+                        netlists up to 1.5 times that
+SLVT                    at most 32% of cells at each level              ``check_vt.tcl``
+utilization, aspect     slice 53% and 1.2:1, top 1.6:1, 12 um channels  ``check_floorplan.tcl``
+IR drop                 0.6% slice, 1.8% top at full load               ``signoff ir``
+throughput              72 cycles a page, 8 cycles a line               ``workload``, ``worst2k``,
+                                                                        slice ``lines``
+abort latency           no CAS of the page from cycle 6                 ``aborts``, ``make model``
 idle, partial load      15%, 35% (42% with six slices) of full load     own script, final netlists
 ======================= =============================================== ==========================
