@@ -6,6 +6,15 @@ synth = "build/alterf_rce/synth.v"
 odb = "build/alterf_rce/final.odb"
 gds = "build/alterf_rce/final.gds"
 
+# Scan ports in functional mode: each chain is timed on its own domain's clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/alterf_rce.func.sdc"]
@@ -28,9 +37,9 @@ model = ["tb/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "rce_slice"
-lef = "build/rce_slice/views/rce_slice.lef"
+lef = "build/rce_slice/abstract/rce_slice.lef"
 gds = "build/rce_slice/final.gds"
-lib = { slow = "build/rce_slice/views/rce_slice_slow.lib", fast = "build/rce_slice/views/rce_slice_fast.lib", typical = "build/rce_slice/views/rce_slice_typical.lib" }
+lib = { slow = "build/rce_slice/abstract/rce_slice_ss.lib", typical = "build/rce_slice/abstract/rce_slice_tt.lib", fast = "build/rce_slice/abstract/rce_slice_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

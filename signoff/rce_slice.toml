@@ -6,6 +6,23 @@ synth = "build/rce_slice/synth.v"
 odb = "build/rce_slice/final.odb"
 gds = "build/rce_slice/final.gds"
 
+# Slice port budgets: every slice pin is registered at the slice edge, so the top keeps 650 ps
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rce_slice.func.sdc"]
