@@ -177,6 +177,7 @@ module alterf_rce_tb;
     bit acked;
     bit ack_ok;
     longint ack_cycle;
+    longint cpl_cycle;
     logic [31:0] beats_written;
     bit directory_written;
     int outcome;
@@ -190,6 +191,7 @@ module alterf_rce_tb;
   int job_total = 0;
   int active[$];
   int owner[logic [33:0]];
+  int beyond[logic [33:0]];
   int page_home[logic [35:0]];
   logic [63:0] cte_table[logic [35:0]];
   longint last_snoop[logic [35:0]];
@@ -206,13 +208,16 @@ module alterf_rce_tb;
     return (total + 1) / 2;
   endfunction
 
+  // Sets are 4 KB apart, so a write past a page's 2 KB lands in a guard band.
   function automatic void own_addresses(int index);
     for (int j = 0; j < 32; j++) owner[34'(jobs[index].set) * 16 + 34'(j)] = index;
+    for (int j = 32; j < 64; j++) beyond[34'(jobs[index].set) * 16 + 34'(j)] = index;
     owner[{2'b00, jobs[index].dir}] = index;
   endfunction
 
   function automatic void release_addresses(int index);
     for (int j = 0; j < 32; j++) owner.delete(34'(jobs[index].set) * 16 + 34'(j));
+    for (int j = 32; j < 64; j++) beyond.delete(34'(jobs[index].set) * 16 + 34'(j));
     owner.delete({2'b00, jobs[index].dir});
   endfunction
 
@@ -233,7 +238,7 @@ module alterf_rce_tb;
     jobs[index] = '{page: '0, set: '0, dir: '0, state: JOB_QUEUED, optional: 0, epoch: 0,
                     first_request: -1, hit_cycle: -1, snooped: 0, cte_requested: 0, next_beat: 0,
                     beats_returned: 0, load_done: -1, last_write: -1, cte_known: 0, cte_value: '0,
-                    cas_seen: 0, cas_cycle: -1, acked: 0, ack_ok: 0, ack_cycle: -1, beats_written: '0,
+                    cas_seen: 0, cas_cycle: -1, acked: 0, ack_ok: 0, ack_cycle: -1, cpl_cycle: -1, beats_written: '0,
                     directory_written: 0, outcome: -1, slice: -1};
     if (same_as >= 0) begin
       jobs[index].page = jobs[same_as].page;
@@ -245,7 +250,7 @@ module alterf_rce_tb;
       page_home[jobs[index].page] = index;
       cte_table[jobs[index].page] = {$urandom(), $urandom()};
     end
-    jobs[index].set = set_base + 30'(2 * index);
+    jobs[index].set = set_base + 30'(4 * index);
     jobs[index].dir = dir_base + 32'(index);
     pack_page(job_lines[index], job_metas[index], job_results[index]);
     return index;
@@ -278,6 +283,13 @@ module alterf_rce_tb;
   int directory_hold = 0;
   int directory_hold_job = -1;
   longint directory_release = -1;
+  int burst_percent = 0;
+  int burst_left = 0;
+  longint write_hold_until = -1;
+  int ack_hold_job = -1;
+  longint backpressure_cycles = 0;
+  longint close_returns = 0;
+  longint last_return = -100;
 
   // L2 MODEL
   typedef struct {
@@ -437,7 +449,8 @@ module alterf_rce_tb;
     int total;
     string verdict;
     if (!owner.exists(wr_addr)) begin
-      fail($sformatf("write to beat address %h that no job in flight owns", wr_addr));
+      if (beyond.exists(wr_addr)) fail($sformatf("write to beat address %h, past the 2 KB set of page %h", wr_addr, jobs[beyond[wr_addr]].page));
+      else fail($sformatf("write to beat address %h that no job in flight owns", wr_addr));
       return;
     end
     j = owner[wr_addr];
@@ -462,6 +475,8 @@ module alterf_rce_tb;
     beat = int'(wr_addr - 34'(jobs[j].set) * 16);
     if (jobs[j].directory_written) fail($sformatf("sector beat %0d of page %h after its directory", beat, jobs[j].page));
     if (jobs[j].beats_written[beat]) fail($sformatf("sector beat %0d of page %h written twice", beat, jobs[j].page));
+    else if (beat != $countones(jobs[j].beats_written))
+      fail($sformatf("sector beat %0d of page %h after %0d beats, out of order", beat, jobs[j].page, $countones(jobs[j].beats_written)));
     jobs[j].beats_written[beat] = 1'b1;
     verdict = beat_verdict(job_results[j], beat, wr_sector_en, wr_data, may_be_aborted(j));
     if (verdict != "") fail($sformatf("page %h: %s", jobs[j].page, verdict));
@@ -581,13 +596,20 @@ module alterf_rce_tb;
     // HANDSHAKES
     if (rd_req_valid && rd_req_ready) accept_request();
     took_return = rd_ret_valid && rd_ret_ready;
-    if (took_return) deliver_return();
+    if (rd_ret_valid && !rd_ret_ready && !in_reset) backpressure_cycles++;
+    if (took_return) begin
+      if (cycle - last_return < 4) close_returns++;
+      last_return = cycle;
+      deliver_return();
+    end
     if (wr_valid && wr_ready) accept_write();
     if (ts_req_valid) accept_cas();
 
     // TAG STORE
     ts_ack_valid <= 1'b0;
-    if (cas_busy && cycle + 1 >= cas_ack_cycle) begin
+    if (cas_busy && cas_job >= 0 && cas_job == ack_hold_job && cycle + 1 < cas_request_cycle + 250) begin
+      cas_ack_cycle = cycle + 2;
+    end else if (cas_busy && cycle + 1 >= cas_ack_cycle) begin
       ts_ack_ok <= finish_cas();
       ts_ack_valid <= 1'b1;
     end else if (force_stray_ack || (stray_acks && !cas_busy && $urandom_range(59) == 0 && !cas_may_come())) begin
@@ -599,7 +621,11 @@ module alterf_rce_tb;
 
     // READ RETURNS
     next_ret_valid = rd_ret_valid && !took_return;
-    if (!next_ret_valid) begin
+    if (burst_left > 0) burst_left--;
+    else if (burst_percent > 0 && $urandom_range(99) < burst_percent) burst_left = $urandom_range(24, 6);
+    // A hold ends once the oldest return is due past the longest latency, to keep within 256 cycles.
+    if (l2_queue.size() > 0 && cycle - l2_queue[0].accepted >= latency_max + 8) burst_left = 0;
+    if (!next_ret_valid && burst_left == 0) begin
       roll = $urandom_range(99);
       if (l2_queue.size() > 0 && l2_queue[0].due <= cycle + 1 && roll >= return_pause_percent) begin
         l2_front = l2_queue.pop_front();
@@ -622,7 +648,7 @@ module alterf_rce_tb;
       wr_ready <= 1'b0;
     end else begin
       rd_req_ready <= request_hold == 0 && $urandom_range(99) >= request_stall_percent;
-      wr_ready <= $urandom_range(99) >= write_stall_percent && !holding_directory();
+      wr_ready <= $urandom_range(99) >= write_stall_percent && !holding_directory() && cycle + 1 >= write_hold_until;
     end
 
     // SNOOPS
@@ -965,6 +991,7 @@ module alterf_rce_tb;
     if (!expected_slice_enable[slice] && jobs[chosen].first_request > slice_enable_since + 8)
       fail($sformatf("page %h ran on slice %0d, which is disabled", page, slice));
     jobs[chosen].state = JOB_DONE;
+    jobs[chosen].cpl_cycle = cycle;
     jobs[chosen].outcome = outcome;
     jobs[chosen].slice = slice;
     release_addresses(chosen);
@@ -1461,13 +1488,23 @@ module alterf_rce_tb;
     push_queue.push_back(j);
   endtask
 
+  function automatic bit all_loaded(int list[4]);
+    foreach (list[i]) if (jobs[list[i]].load_done < 0) return 0;
+    return 1;
+  endfunction
+
   task automatic test_aborts();
     int j;
     int probe_delay;
     int second;
     int buddy;
     int later;
+    int other;
+    int next;
+    int pages[4];
     longint held;
+    longint snoop_cycle;
+    longint delta;
     latency_min = 20;
     latency_max = 20;
     request_stall_percent = 0;
@@ -1477,13 +1514,16 @@ module alterf_rce_tb;
     set_slice_enable(SLICES'(1));
 
     // Probe: cycles from the accepted directory beat to the CAS on the port
+    $display("%0d: %s", cycle, "Probe");
     lone_job(PROFILE_1K, j);
     wait_all_done();
     probe_delay = int'(jobs[j].cas_cycle - jobs[j].last_write);
     $display("abort probe: CAS %0d cycles after the directory beat", probe_delay);
 
-    // Snoop landing 2..7 cycles before the CAS would be on the port, acknowledged in the shortest time
-    tag_latency_max = 8;
+    // Snoop landing 2..7 cycles before the CAS would be on the port, acknowledged in the next cycle
+    $display("%0d: %s", cycle, "Snoop landing 2..7 cycles before the CAS would be on the port");
+    tag_latency_min = 1;
+    tag_latency_max = 1;
     for (int k = 2; k <= 7; k++) begin
       lone_job(PROFILE_1K, j);
       directory_hold_job = j;
@@ -1491,28 +1531,139 @@ module alterf_rce_tb;
       while (!(wr_valid && wr_addr == {2'b00, jobs[j].dir})) @(posedge core_clk);
       held = cycle + 12;
       directory_release = held;
-      snoop_plan.push_back('{at: held + probe_delay - k, page: jobs[j].page});
+      snoop_cycle = held + probe_delay - k;
+      snoop_plan.push_back('{at: snoop_cycle, page: jobs[j].page});
       wait_all_done();
       $display("snoop %0d cycles ahead of the CAS: outcome %0d, CAS %s", k, jobs[j].outcome,
-               jobs[j].cas_seen ? $sformatf("%0d cycles after the snoop", jobs[j].cas_cycle - (held + probe_delay - k)) : "blocked");
+               jobs[j].cas_seen ? $sformatf("%0d cycles after the snoop", jobs[j].cas_cycle - snoop_cycle) : "blocked");
+      if (k <= 5 && !(jobs[j].cas_seen && jobs[j].cas_cycle == snoop_cycle + k && jobs[j].outcome == OUTCOME_CAS_FAILED))
+        fail($sformatf("CAS due %0d cycles after a snoop: outcome %0d, expected the CAS then and outcome 4", k, jobs[j].outcome));
+      if (k >= 6 && (jobs[j].cas_seen || jobs[j].outcome != OUTCOME_ABORTED))
+        fail($sformatf("CAS due %0d cycles after a snoop: outcome %0d, expected no CAS and outcome 3", k, jobs[j].outcome));
       directory_hold_job = -1;
     end
-    tag_latency_max = 40;
 
-    // Snoop while loading with long latency, then the next page in that buffer
+    // Snoop around the acknowledge; each page reuses the entry of the one before
+    $display("%0d: %s", cycle, "Snoop around the acknowledge");
+    tag_latency_min = 10;
+    tag_latency_max = 10;
+    for (int offset = -2; offset <= 4; offset++) begin
+      lone_job(PROFILE_1K, j);
+      while (!jobs[j].cas_seen) @(posedge core_clk);
+      snoop_plan.push_back('{at: cas_ack_cycle + offset, page: jobs[j].page});
+      wait_all_done();
+      if ((offset < 0) ? jobs[j].outcome != OUTCOME_CAS_FAILED : jobs[j].outcome > OUTCOME_KEPT_2K)
+        fail($sformatf("snoop %0d cycles from the acknowledge: outcome %0d", offset, jobs[j].outcome));
+    end
+
+    // Gate of the broadcast register: the next page is snooped in every cycle while the engine goes idle
+    $display("%0d: %s", cycle, "Gate of the broadcast register");
+    tag_latency_min = 8;
+    tag_latency_max = 40;
+    next = new_job(PROFILE_ZERO);
+    lone_job(PROFILE_ZERO, j);
+    while (!jobs[j].cas_seen) @(posedge core_clk);
+    for (int c = 0; c < 60; c++) snoop_plan.push_back('{at: cas_ack_cycle - 2 + longint'(c), page: jobs[next].page});
+    wait_all_done();
+    wait_core_cycles(100);
+    push_queue.push_back(next);
+    wait_all_done();
+    if (jobs[next].outcome > OUTCOME_KEPT_2K) fail($sformatf("page snooped before it was queued ended %0d", jobs[next].outcome));
+
+    // 32 raw lines, cut at 64 sectors with the write port held, then the gate case after a page with no CAS
+    next = new_job(PROFILE_ZERO);
+    lone_job(PROFILE_RAW, j);
+    while (jobs[j].load_done < 0) @(posedge core_clk);
+    write_hold_until = cycle + 400;
+    for (int c = 0; c < 500; c++) snoop_plan.push_back('{at: cycle + 2 + longint'(c), page: jobs[next].page});
+    wait_all_done();
+    if (jobs[j].outcome != OUTCOME_NOT_KEPT || $countones(jobs[j].beats_written) > 32 || jobs[j].directory_written)
+      fail($sformatf("page of raw lines: outcome %0d, %0d beats", jobs[j].outcome, $countones(jobs[j].beats_written)));
+    wait_core_cycles(100);
+    push_queue.push_back(next);
+    wait_all_done();
+    if (jobs[next].outcome > OUTCOME_KEPT_2K) fail($sformatf("page snooped before it was queued ended %0d", jobs[next].outcome));
+
+    // Four pages in one slice, written together: the first CAS outstanding, the second pending, the
+    // third on the pins and taken as a snoop on it lands, the fourth next.
+    $display("%0d: %s", cycle, "Four pages in one slice");
+    tag_latency_min = 60;
+    tag_latency_max = 60;
+    delta = 0;
+    for (int round = 0; round < 9; round++) begin
+      write_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int k = 0; k < 4; k++) lone_job(PROFILE_ZERO, pages[k]);
+      while (!all_loaded(pages)) @(posedge core_clk);
+      wait_core_cycles(300);
+      write_hold_until = cycle + 1;
+      while (!jobs[pages[0]].cas_seen) @(posedge core_clk);
+      if (round > 0) begin
+        snoop_cycle = cas_ack_cycle + delta + longint'(round) - 7;
+        snoop_plan.push_back('{at: snoop_cycle, page: jobs[pages[2]].page});
+      end else begin
+        held = cas_ack_cycle;
+        while (!jobs[pages[1]].cas_seen) @(posedge core_clk);
+        delta = jobs[pages[1]].cas_cycle - held;
+        $display("pending CAS on the port %0d cycles after the acknowledge", delta);
+      end
+      wait_all_done();
+      if (round > 0)
+        $display("snoop %0d cycles from the pending CAS leaving: CAS of the other pages at %0d, %0d and %0d", round - 7,
+                 jobs[pages[0]].cas_cycle - snoop_cycle, jobs[pages[1]].cas_cycle - snoop_cycle, jobs[pages[3]].cas_cycle - snoop_cycle);
+      if (round > 0 && (jobs[pages[2]].outcome != OUTCOME_ABORTED || jobs[pages[2]].cas_seen))
+        fail($sformatf("page snooped %0d cycles from the pending CAS leaving: outcome %0d", round - 7, jobs[pages[2]].outcome));
+      foreach (pages[k])
+        if (k != 2 && jobs[pages[k]].outcome > OUTCOME_KEPT_2K)
+          fail($sformatf("page %0d of four written together ended %0d", k, jobs[pages[k]].outcome));
+    end
+
+    // Pending CAS behind another slice's CAS held for up to 250 cycles
+    $display("%0d: %s", cycle, "Pending CAS behind another slice's CAS held for up to 250 cycles");
+    tag_latency_min = 20;
+    tag_latency_max = 20;
+    set_slice_enable(SLICES'(2));
+    lone_job(PROFILE_ZERO, other);
+    while (jobs[other].first_request < 0) @(posedge core_clk);
+    set_slice_enable(SLICES'(1));
+    lone_job(PROFILE_ZERO, j);
+    ack_hold_job = other;
+    while (!jobs[other].cas_seen) @(posedge core_clk);
+    while (!jobs[j].directory_written && jobs[j].state != JOB_DONE) @(posedge core_clk);
+    snoop_plan.push_back('{at: cycle + probe_delay + 4, page: jobs[j].page});
+    while (jobs[j].state != JOB_DONE && cycle < jobs[other].cas_cycle + 245) @(posedge core_clk);
+    if (jobs[j].state != JOB_DONE || !cas_busy) fail("page dropped from the pending register not completed before the other acknowledge");
+    ack_hold_job = -1;
+    wait_all_done();
+    if (jobs[j].outcome != OUTCOME_ABORTED || jobs[j].cas_seen || jobs[other].outcome > OUTCOME_KEPT_2K)
+      fail($sformatf("pending CAS behind another slice's: outcomes %0d and %0d", jobs[j].outcome, jobs[other].outcome));
+
+    // Snoop while loading with returns held at the port, then the next page in that buffer
+    $display("%0d: %s", cycle, "Snoop while loading with returns held at the port");
     latency_min = 180;
     latency_max = 200;
-    lone_job(PROFILE_2K, j);
-    lone_job(PROFILE_1K, buddy);
-    lone_job(PROFILE_2K, later);
-    while (jobs[j].next_beat < 24) @(posedge core_clk);
-    snoop_plan.push_back('{at: cycle + 2, page: jobs[j].page});
-    wait_all_done();
-    if (jobs[j].outcome != OUTCOME_ABORTED) fail($sformatf("page snooped while loading ended with outcome %0d", jobs[j].outcome));
+    burst_percent = 3;
+    for (int round = 0; round < 2; round++) begin
+      bit held_return;
+      lone_job(PROFILE_2K, j);
+      lone_job(PROFILE_1K, buddy);
+      lone_job(PROFILE_2K, later);
+      held_return = 0;
+      while (!held_return && jobs[j].beats_returned < 56) begin
+        @(posedge core_clk);
+        held_return = jobs[j].next_beat >= 16 + 24 * round && rd_ret_valid && !rd_ret_ready && l2_front.job == j;
+      end
+      snoop_plan.push_back('{at: cycle + 1, page: jobs[j].page});
+      wait_all_done();
+      $display("snoop while loading, %s: outcome %0d", held_return ? "return held at the port" : "no return held", jobs[j].outcome);
+      if (!held_return) fail("no return of the loading page held at the port");
+      if (jobs[j].outcome != OUTCOME_ABORTED) fail($sformatf("page snooped while loading ended with outcome %0d", jobs[j].outcome));
+    end
+    $display("returns: %0d within four cycles of the one before, %0d cycles held at the port", close_returns, backpressure_cycles);
     latency_min = 20;
     latency_max = 40;
 
     // Snoop while encoding
+    $display("%0d: %s", cycle, "Snoop while encoding");
     lone_job(PROFILE_2K, j);
     while (jobs[j].load_done < 0) @(posedge core_clk);
     snoop_plan.push_back('{at: cycle + 40, page: jobs[j].page});
@@ -1520,6 +1671,7 @@ module alterf_rce_tb;
     if (jobs[j].outcome != OUTCOME_ABORTED) fail($sformatf("page snooped while encoding ended with outcome %0d", jobs[j].outcome));
 
     // Snoop during the write-out
+    $display("%0d: %s", cycle, "Snoop during the write-out");
     lone_job(PROFILE_2K, j);
     while (jobs[j].beats_written == '0) @(posedge core_clk);
     snoop_plan.push_back('{at: cycle + 2, page: jobs[j].page});
@@ -1527,17 +1679,28 @@ module alterf_rce_tb;
     if (jobs[j].outcome != OUTCOME_ABORTED && jobs[j].outcome != OUTCOME_CAS_FAILED)
       fail($sformatf("page snooped during write-out ended with outcome %0d", jobs[j].outcome));
 
+    // Snoop during the write-out with the write port held: nothing of the page after its completion
+    $display("%0d: %s", cycle, "Snoop during the write-out with the write port held");
+    lone_job(PROFILE_2K, j);
+    while (jobs[j].beats_written == '0) @(posedge core_clk);
+    write_hold_until = cycle + 300;
+    snoop_plan.push_back('{at: cycle + 2, page: jobs[j].page});
+    wait_all_done();
+    if (jobs[j].outcome != OUTCOME_ABORTED) fail($sformatf("page snooped with the write port held ended %0d", jobs[j].outcome));
+
     // Duplicated job in one slice with a snoop on it
+    $display("%0d: %s", cycle, "Duplicated job in one slice with a snoop on it");
     lone_job(PROFILE_1K, j);
     second = new_job(PROFILE_1K, j);
     push_queue.push_back(second);
     while (jobs[second].first_request < 0) @(posedge core_clk);
     snoop_plan.push_back('{at: cycle + 3, page: jobs[j].page});
     wait_all_done();
-    if (jobs[j].outcome < OUTCOME_ABORTED || jobs[second].outcome < OUTCOME_ABORTED)
+    if (jobs[j].outcome != OUTCOME_ABORTED || jobs[second].outcome != OUTCOME_ABORTED)
       fail($sformatf("duplicated page under a snoop ended with outcomes %0d and %0d", jobs[j].outcome, jobs[second].outcome));
 
     // Duplicated job with no snoop: the second compare fails
+    $display("%0d: %s", cycle, "Duplicated job with no snoop");
     lone_job(PROFILE_1K, j);
     second = new_job(PROFILE_1K, j);
     push_queue.push_back(second);
@@ -1545,6 +1708,7 @@ module alterf_rce_tb;
     $display("duplicated page: outcomes %0d and %0d", jobs[j].outcome, jobs[second].outcome);
 
     // Snoops on random jobs of a stream over all slices
+    $display("%0d: %s", cycle, "Snoops on random jobs of a stream over all slices");
     set_slice_enable(ALL_SLICES);
     latency_min = 12;
     latency_max = 90;
@@ -1554,6 +1718,7 @@ module alterf_rce_tb;
     queue_jobs(16, -1);
     wait_all_done();
     snoop_hit_per_mille = 0;
+    burst_percent = 0;
   endtask
 
   task automatic test_stray();
@@ -1564,6 +1729,7 @@ module alterf_rce_tb;
     queue_jobs(14, -1);
     wait_all_done();
     wait_core_cycles(200);
+    for (int k = 0; k < 40 && (stray_return_count < 5 || stray_ack_count < 5); k++) wait_core_cycles(100);
     stray_returns = 0;
     stray_acks = 0;
     $display("stray returns %0d, stray acknowledges %0d", stray_return_count, stray_ack_count);
@@ -1574,6 +1740,7 @@ module alterf_rce_tb;
     logic [31:0] value;
     bit error;
     int refused;
+    burst_percent = 2;
     set_slice_enable('0);
     expect_read(REG_CPL_LO, 32'h0);
     expect_read(REG_CPL_HI, 32'h0);

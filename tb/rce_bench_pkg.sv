@@ -44,6 +44,7 @@ package rce_bench_pkg;
   localparam int PROFILE_FULL_2K = 5;
   localparam int PROFILE_SMALL_LINES = 6;
   localparam int PROFILE_ZERO = 7;
+  localparam int PROFILE_RAW = 8;
 
   typedef logic [31:0][1023:0] page_lines_t;
   typedef logic [31:0][6:0] page_meta_t;
@@ -320,6 +321,7 @@ package rce_bench_pkg;
         if (roll < 50) return KIND_COPY;
         else return 32'($urandom_range(KIND_COUNT - 1));
       PROFILE_ZERO: return KIND_ZERO;
+      PROFILE_RAW: return KIND_RAW;
       default: return 32'($urandom_range(KIND_COUNT - 1));
     endcase
   endfunction
@@ -340,6 +342,7 @@ package rce_bench_pkg;
       PROFILE_2K: begin low = 33; high = 64; end
       PROFILE_FULL_2K: begin low = 58; high = 64; end
       PROFILE_OVER: begin low = 65; high = 128; end
+      PROFILE_RAW: begin low = 128; high = 128; end
       PROFILE_SMALL_LINES: begin low = 12; high = 32; end
       default: begin low = 0; high = 128; end
     endcase

@@ -137,6 +137,7 @@ module rce_slice_tb;
   page_result_t job_results[MAX_JOBS];
   int job_total = 0;
   int owner[logic [33:0]];
+  int beyond[logic [33:0]];
   logic [29:0] set_base;
   logic [31:0] dir_base;
 
@@ -154,13 +155,15 @@ module rce_slice_tb;
                     beats_written: '0, directory_written: 0, granted: 0, done: 0, completed: 0, outcome: -1,
                     sectors: -1, freed: 0};
     jobs[index].page = (same_as >= 0) ? jobs[same_as].page : {4'($urandom()), 32'($urandom())};
-    jobs[index].set = set_base + 30'(2 * index);
+    jobs[index].set = set_base + 30'(4 * index);
     jobs[index].dir = dir_base + 32'(index);
     jobs[index].cte = {$urandom(), $urandom()};
     job_lines[index] = lines;
     job_metas[index] = metas;
     pack_page(lines, metas, job_results[index]);
+    // Sets are 4 KB apart, so a write past a page's 2 KB lands in a guard band.
     for (int j = 0; j < 32; j++) owner[34'(jobs[index].set) * 16 + 34'(j)] = index;
+    for (int j = 32; j < 64; j++) beyond[34'(jobs[index].set) * 16 + 34'(j)] = index;
     owner[{2'b00, jobs[index].dir}] = index;
     return index;
   endfunction
@@ -182,6 +185,9 @@ module rce_slice_tb;
   int ack_latency_min = 8;
   int ack_latency_max = 40;
   int ack_fail_entry = -1;
+  int take_stall_percent = 10;
+  longint take_from = 0;
+  bit grant_hold = 0;
 
   // SEQUENCER MODEL
   int assign_queue[$];
@@ -219,10 +225,22 @@ module rce_slice_tb;
   longint cas_ack_at;
   int answer_entry[$];
   bit answer_issued[$];
+  bit answer_owed[ENTRIES];
+  longint answer_at[ENTRIES];
+  bit taken[ENTRIES];
+  longint shown_until[ENTRIES];
   longint withdraw_after[ENTRIES];
 
   // COMPLETION MODEL
   int cpl_block = 0;
+
+  // HELD OUTPUTS
+  bit beat_shown = 0;
+  logic [547:0] beat_payload;
+  bit record_shown = 0;
+  logic [45:0] record_payload;
+  bit request_shown = 0;
+  logic [167:0] request_payload;
 
   // SNOOPS
   typedef struct {
@@ -259,8 +277,7 @@ module rce_slice_tb;
       // An entry whose outcome is decided no longer compares.
       must = snooped && j >= 0 && jobs[j].page == page && !entry_hit[e] && entry_assigned[e] + 3 <= cycle - 2 &&
              !jobs[j].acked && !(jobs[j].buffer_done && !job_results[j].kept) && !jobs[j].answered;
-      may = must || (snooped && j >= 0 && jobs[j].page == page && !entry_hit[e]) ||
-            (snooped && entry_freed[e] + 3 > cycle - 2);
+      may = must || (snooped && j >= 0 && jobs[j].page == page && !entry_hit[e]);
       if (must && !ts_abort[e]) fail($sformatf("snoop on page %h two cycles ago missed entry %0d", page, e));
       if (ts_abort[e] && !may) fail($sformatf("abort of entry %0d with no new hit", e));
       if (ts_abort[e] && j >= 0) begin
@@ -279,7 +296,9 @@ module rce_slice_tb;
     int beat;
     string verdict;
     if (!owner.exists(wo_addr)) begin
-      fail($sformatf("write-out beat to %h that no page in flight owns", wo_addr));
+      if (beyond.exists(wo_addr))
+        fail($sformatf("write-out beat to %h, past the 2 KB set of page %h", wo_addr, jobs[beyond[wo_addr]].page));
+      else fail($sformatf("write-out beat to %h that no page in flight owns", wo_addr));
       return;
     end
     j = owner[wo_addr];
@@ -300,6 +319,8 @@ module rce_slice_tb;
     end
     beat = int'(wo_addr - 34'(jobs[j].set) * 16);
     if (jobs[j].beats_written[beat]) fail($sformatf("sector beat %0d of page %h twice", beat, jobs[j].page));
+    else if (beat != $countones(jobs[j].beats_written))
+      fail($sformatf("sector beat %0d of page %h after %0d beats, out of order", beat, jobs[j].page, $countones(jobs[j].beats_written)));
     if (jobs[j].directory_written) fail($sformatf("sector beat %0d of page %h after its directory", beat, jobs[j].page));
     jobs[j].beats_written[beat] = 1'b1;
     verdict = beat_verdict(job_results[j], beat, wo_sector_en, wo_data, jobs[j].hit_cycle >= 0);
@@ -315,7 +336,7 @@ module rce_slice_tb;
       fail($sformatf("CAS request for entry %0d page %h, which holds no such page", e, ts_req_page));
       return;
     end
-    if (entry_hit[e] && cycle >= withdraw_after[e]) fail($sformatf("CAS request of entry %0d after its abort", e));
+    if (jobs[j].cas_requested) fail($sformatf("second CAS request of page %h taken", ts_req_page));
     if (!job_results[j].kept) fail($sformatf("CAS request for page %h, which does not fit", ts_req_page));
     if (ts_req_old != jobs[j].cte) fail($sformatf("CAS old %h, expected %h", ts_req_old, jobs[j].cte));
     if (ts_req_new != cte_of(jobs[j].dir, jobs[j].set, job_results[j].total))
@@ -344,6 +365,8 @@ module rce_slice_tb;
     jobs[j].outcome = int'(sq_cpl_outcome);
     jobs[j].sectors = int'(sq_cpl_sectors);
     if (jobs[j].done != jobs[j].granted) fail($sformatf("completion of page %h with beats not yet done", sq_cpl_page));
+    if (wo_valid && owner.exists(wo_addr) && owner[wo_addr] == j)
+      fail($sformatf("completion of page %h with a beat of it held on wo_valid", sq_cpl_page));
     if (jobs[j].issued) begin
       if (!jobs[j].acked) fail($sformatf("completion of page %h before its acknowledge", sq_cpl_page));
       else if (jobs[j].ack_ok && sq_cpl_outcome != ((total <= 32) ? 3'd0 : 3'd1))
@@ -373,6 +396,7 @@ module rce_slice_tb;
       return;
     end
     if (!jobs[j].completed) fail($sformatf("free of entry %0d before its completion was granted", e));
+    if (answer_owed[e] || answer_at[e] >= cycle) fail($sformatf("free of entry %0d before the answer to its abort", e));
     jobs[j].freed = 1;
     if (frees_owed > 0) frees_owed--;
     entry_job[e] = -1;
@@ -380,8 +404,10 @@ module rce_slice_tb;
     entry_hit[e] = 0;
     aborted[e] = 0;
     issued[e] = 0;
+    taken[e] = 0;
     last_free = cycle;
     for (int k = 0; k < 32; k++) owner.delete(34'(jobs[j].set) * 16 + 34'(k));
+    for (int k = 32; k < 64; k++) beyond.delete(34'(jobs[j].set) * 16 + 34'(k));
     owner.delete({2'b00, jobs[j].dir});
   endfunction
 
@@ -418,6 +444,9 @@ module rce_slice_tb;
       if (trace && ts_free_valid) $display("%0d: free entry %0d", cycle, ts_free_entry);
       if (trace && sq_cpl_valid) $display("%0d: completion page %h outcome %0d", cycle, sq_cpl_page, sq_cpl_outcome);
       if (trace && sq_assign_valid) $display("%0d: assign page %h buffer %0d", cycle, sq_assign_page, sq_assign_buf);
+      if (trace && wo_valid) $display("%0d: write-out beat %h enables %b", cycle, wo_addr, wo_sector_en);
+      if (trace && wo_done) $display("%0d: write-out done", cycle);
+      if (trace && wo_grant) $display("%0d: write-out grant", cycle);
       check_abort_mask();
       for (int b = 0; b < 2; b++) begin
         if (sq_buf_done[b]) buffer_event(b, 0);
@@ -437,12 +466,24 @@ module rce_slice_tb;
       if (free_entries() < ENTRIES && !sq_busy && cycle - last_assign > 4 && cycle - last_free > 4) fail("sq_busy low with an entry in use");
 
       // Write-out grants and dones
+      // A beat, record or request that was shown and not taken must still be there.
+      if (beat_shown && !(wo_valid && {wo_addr, wo_sector_en, wo_data} == beat_payload))
+        fail("write-out beat withdrawn or changed before its grant");
+      if (record_shown && !(sq_cpl_valid && {sq_cpl_page, sq_cpl_outcome, sq_cpl_sectors} == record_payload))
+        fail("completion record withdrawn or changed before its grant");
+      if (request_shown && !(ts_req_valid && {ts_req_entry, ts_req_page, ts_req_old, ts_req_new} == request_payload)
+          && !entry_hit[request_payload[167:164]])
+        fail($sformatf("CAS request of entry %0d withdrawn with no abort", request_payload[167:164]));
+
       wo_grant <= 1'b0;
+      beat_shown = wo_valid && wo_block == 0;
+      beat_payload = {wo_addr, wo_sector_en, wo_data};
       if (wo_block > 0) wo_block--;
-      else if (wo_valid && $urandom_range(99) >= grant_stall_percent) begin
+      else if (wo_valid && !grant_hold && $urandom_range(99) >= grant_stall_percent) begin
         take_beat();
         wo_grant <= 1'b1;
         wo_block = 2;
+        beat_shown = 0;
       end
       wo_done <= 1'b0;
       if (done_queue_at.size() > 0 && done_queue_at[0] <= cycle + 1) begin
@@ -455,7 +496,9 @@ module rce_slice_tb;
       // Swap unit: aborts, answers, grant, issue, acknowledge
       for (e = 0; e < ENTRIES; e++) begin
         if (ts_abort[e]) begin
+          if (ts_free_valid && int'(ts_free_entry) == e) fail($sformatf("entry %0d freed in the cycle of its abort", e));
           aborted[e] = 1;
+          answer_owed[e] = 1;
           answer_entry.push_back(e);
           answer_issued.push_back(issued[e]);
           withdraw_after[e] = cycle + 1;
@@ -465,6 +508,8 @@ module rce_slice_tb;
       if (answer_entry.size() > 0) begin
         int j;
         e = answer_entry.pop_front();
+        answer_owed[e] = 0;
+        answer_at[e] = cycle + 1;
         j = entry_job[e];
         if (j >= 0) jobs[j].answered = 1;
         if (trace) $display("%0d: answer entry %0d issued %0d", cycle + 1, e, answer_issued[0]);
@@ -472,14 +517,26 @@ module rce_slice_tb;
         ts_answer_entry <= 4'(e);
         ts_answer_issued <= answer_issued.pop_front();
       end
+      // A request stays down from the cycle after its abort, and from two cycles after its grant.
+      if (ts_req_valid) begin
+        e = int'(ts_req_entry);
+        if (entry_hit[e] && cycle >= withdraw_after[e]) fail($sformatf("CAS request of entry %0d after its abort", e));
+        else if (taken[e] && cycle >= shown_until[e]) fail($sformatf("CAS request of entry %0d shown again after its grant", e));
+      end
       ts_grant <= 1'b0;
+      request_shown = ts_req_valid && ts_block == 0 && !taken[ts_req_entry] && !entry_hit[ts_req_entry];
+      request_payload = {ts_req_entry, ts_req_page, ts_req_old, ts_req_new};
       if (ts_block > 0) ts_block--;
-      else if (ts_req_valid && !pending_valid) begin
+      else if (ts_req_valid && !pending_valid && !taken[ts_req_entry] && !aborted[ts_req_entry] && cycle >= take_from
+               && $urandom_range(99) >= take_stall_percent) begin
         take_cas_request();
         pending_valid = 1;
         pending_entry = int'(ts_req_entry);
+        taken[pending_entry] = 1;
+        shown_until[pending_entry] = cycle + 3;
         ts_grant <= 1'b1;
         ts_block = 2;
+        request_shown = 0;
       end
       if (pending_valid && aborted[pending_entry]) begin
         pending_valid = 0;
@@ -496,7 +553,8 @@ module rce_slice_tb;
         end
       end
       ts_ack_valid <= 1'b0;
-      if (cas_outstanding && cas_ack_at <= cycle + 1) begin
+      // The acknowledge waits for an answer owed to its entry.
+      if (cas_outstanding && cas_ack_at <= cycle + 1 && !answer_owed[cas_entry]) begin
         int j;
         bit ok;
         j = cas_job;
@@ -514,12 +572,15 @@ module rce_slice_tb;
 
       // Completion grant
       sq_cpl_grant <= 1'b0;
+      record_shown = sq_cpl_valid && cpl_block == 0;
+      record_payload = {sq_cpl_page, sq_cpl_outcome, sq_cpl_sectors};
       if (cpl_block > 0) cpl_block--;
       else if (sq_cpl_valid && $urandom_range(99) >= cpl_stall_percent) begin
         take_completion();
         frees_owed++;
         sq_cpl_grant <= 1'b1;
         cpl_block = 2;
+        record_shown = 0;
       end
 
       // Snoops
@@ -635,6 +696,9 @@ module rce_slice_tb;
       aborted[e] = 0;
       issued[e] = 0;
       withdraw_after[e] = 0;
+      answer_owed[e] = 0;
+      answer_at[e] = -100;
+      taken[e] = 0;
     end
     rst_n = 1'b1;
     running = 1;
@@ -796,17 +860,34 @@ module rce_slice_tb;
     snoop_plan.push_back('{at: at, page: jobs[j].page});
   endtask
 
+  function automatic bit cas_ready(int j);
+    return jobs[j].directory_written && jobs[j].done == jobs[j].granted;
+  endfunction
+
   task automatic test_abort();
     int j;
     int twin;
-    // While loading, while encoding, during write-out
+    int buddy;
+    int later;
+    int first;
+    int second;
+    int previous;
+    longint take_at;
+
+    // While loading, then the next page in that buffer
+    $display("%0d: %s", cycle, "While loading");
     j = new_job(PROFILE_2K);
+    buddy = new_job(PROFILE_1K);
+    later = new_job(PROFILE_2K);
     assign_queue.push_back(j);
+    assign_queue.push_back(buddy);
+    assign_queue.push_back(later);
     while (!(jobs[j].assigned && feed_item[jobs[j].buffer] > 20)) @(posedge clk);
     snoop_at(j, cycle + 1);
     wait_idle();
     if (jobs[j].outcome != 3) fail("page hit while loading not aborted");
     if (!jobs[j].buffer_aborted) fail("no buffer abort for a page hit while loading");
+    if (jobs[later].buffer != jobs[j].buffer) fail("page after the aborted one not loaded into its buffer");
 
     j = new_job(PROFILE_2K);
     assign_queue.push_back(j);
@@ -822,18 +903,52 @@ module rce_slice_tb;
     wait_idle();
     if (jobs[j].outcome != 3) fail("page hit during write-out not aborted");
 
-    // Held in the swap unit's pending register: dropped
+    // Grants withheld while a page is hit during its write-out
+    $display("%0d: %s", cycle, "Grants withheld while a page is hit during its write-out");
+    j = new_job(PROFILE_2K);
+    assign_queue.push_back(j);
+    while (jobs[j].granted < 4) @(posedge clk);
+    grant_hold = 1;
+    repeat (4) @(posedge clk);
+    while (!(wo_valid && owner.exists(wo_addr) && owner[wo_addr] == j)) @(posedge clk);
+    snoop_at(j, cycle + 1);
+    repeat (200) @(posedge clk);
+    if (jobs[j].completed) fail("page hit with a beat held on wo_valid completed before the beat was granted");
+    grant_hold = 0;
+    wait_idle();
+    if (jobs[j].outcome != 3) fail($sformatf("page hit with grants withheld ended %0d", jobs[j].outcome));
+
+    // 32 raw lines: cut at 64 sectors with its first beat held, every write inside the set
+    $display("%0d: %s", cycle, "32 raw lines");
+    j = new_job(PROFILE_RAW);
+    assign_queue.push_back(j);
+    grant_hold = 1;
+    while (!(wo_valid && owner.exists(wo_addr) && owner[wo_addr] == j) && !jobs[j].completed) @(posedge clk);
+    if (!jobs[j].completed) begin
+      repeat (300) @(posedge clk);
+      if (jobs[j].completed) fail("page cut at 64 sectors completed with a beat held on wo_valid");
+    end
+    grant_hold = 0;
+    wait_idle();
+    if (jobs[j].outcome != 2 || jobs[j].sectors != 64 || $countones(jobs[j].beats_written) > 32)
+      fail($sformatf("page of raw lines: outcome %0d, %0d sectors, %0d beats", jobs[j].outcome, jobs[j].sectors,
+                     $countones(jobs[j].beats_written)));
+
+    // Held in the swap unit's pending register behind a CAS of 40 cycles: dropped and released meanwhile
+    $display("%0d: %s", cycle, "Held in the swap unit's pending register behind a CAS of 40 cycles");
     j = new_job(PROFILE_1K);
     hold_issue = 1;
     assign_queue.push_back(j);
     while (!pending_valid) @(posedge clk);
     snoop_at(j, cycle + 1);
-    repeat (12) @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (!jobs[j].freed) fail("page dropped from the pending register not released within 40 cycles");
     hold_issue = 0;
     wait_idle();
     if (jobs[j].outcome != 3 || jobs[j].issued) fail($sformatf("page hit with its CAS pending ended %0d", jobs[j].outcome));
 
     // After the CAS was issued: answered issued, then the acknowledge decides
+    $display("%0d: %s", cycle, "After the CAS was issued");
     j = new_job(PROFILE_1K);
     assign_queue.push_back(j);
     while (!jobs[j].issued) @(posedge clk);
@@ -842,6 +957,7 @@ module rce_slice_tb;
     if (jobs[j].outcome != 4) fail($sformatf("page hit after its CAS was issued ended %0d", jobs[j].outcome));
 
     // The CAS request on the pins two cycles before the snoop reaches them, failed at once
+    $display("%0d: %s", cycle, "The CAS request on the pins two cycles before the snoop reaches them");
     j = new_job(PROFILE_1K);
     ack_latency_max = 8;
     assign_queue.push_back(j);
@@ -854,7 +970,75 @@ module rce_slice_tb;
     ack_latency_max = 40;
     ack_fail_entry = -1;
 
-    // One page in two entries: one snoop hits both
+    // Two requests waiting; the first is taken 1, 2 or 3 cycles after the snoop is on sn_, so its grant
+    // can land after the withdrawal, when the second request is about to rise.
+    $display("%0d: %s", cycle, "Two requests waiting");
+    ack_fail_percent = 0;
+    take_stall_percent = 0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      j = new_job(PROFILE_1K);
+      twin = new_job(PROFILE_1K);
+      take_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      assign_queue.push_back(j);
+      assign_queue.push_back(twin);
+      while (!(cas_ready(j) && cas_ready(twin) && ts_req_valid)) @(posedge clk);
+      first = entry_job[ts_req_entry];
+      second = (first == j) ? twin : j;
+      snoop_at(first, cycle + 1);
+      take_from = cycle + 1 + offset;
+      wait_idle();
+      take_from = 0;
+      if (jobs[first].outcome != ((offset == 1) ? 4 : 3) || jobs[second].outcome > 1)
+        fail($sformatf("requests of two pages with the first taken %0d cycles after its snoop: outcomes %0d and %0d",
+                       offset, jobs[first].outcome, jobs[second].outcome));
+    end
+
+    // Acknowledge around the snoop's compare, completion taken at once, then the next page in that entry
+    $display("%0d: %s", cycle, "Acknowledge around the snoop's compare");
+    cpl_stall_percent = 0;
+    ack_latency_min = 10;
+    ack_latency_max = 10;
+    previous = -1;
+    for (int offset = -2; offset <= 6; offset++) begin
+      j = new_job(PROFILE_1K);
+      assign_queue.push_back(j);
+      while (!jobs[j].issued) @(posedge clk);
+      snoop_at(j, cas_ack_at + offset);
+      while (!jobs[j].freed) @(posedge clk);
+      if (jobs[j].outcome > 1) fail($sformatf("snoop %0d cycles after a good acknowledge: outcome %0d", offset, jobs[j].outcome));
+      if (previous >= 0 && jobs[j].entry != jobs[previous].entry) fail("next page not in the entry just freed");
+      previous = j;
+    end
+    j = new_job(PROFILE_1K);
+    assign_queue.push_back(j);
+    wait_idle();
+    if (jobs[j].outcome > 1) fail($sformatf("page after the acknowledge sweep ended %0d", jobs[j].outcome));
+
+    // Acknowledge (fail) one cycle after the CAS, before or with the answer to a snoop
+    $display("%0d: %s", cycle, "Acknowledge (fail) one cycle after the CAS");
+    ack_latency_min = 1;
+    ack_latency_max = 1;
+    ack_fail_percent = 100;
+    for (int offset = -1; offset <= 2; offset++) begin
+      j = new_job(PROFILE_1K);
+      take_from = 64'h7FFF_FFFF_FFFF_FFFF;
+      assign_queue.push_back(j);
+      while (!(ts_req_valid && entry_job[ts_req_entry] == j)) @(posedge clk);
+      take_at = cycle + 4;
+      take_from = take_at;
+      snoop_at(j, take_at + offset);
+      wait_idle();
+      take_from = 0;
+      if (jobs[j].outcome != 4 || !jobs[j].issued)
+        fail($sformatf("snoop %0d cycles from the CAS, acknowledged at once: outcome %0d", offset, jobs[j].outcome));
+    end
+    ack_latency_min = 8;
+    ack_latency_max = 40;
+    ack_fail_percent = 10;
+    take_stall_percent = 10;
+
+    // One page in two entries: one snoop hits both, completions taken at once
+    $display("%0d: %s", cycle, "One page in two entries");
     j = new_job(PROFILE_1K);
     twin = add_job(job_lines[j], job_metas[j], j);
     assign_queue.push_back(j);
@@ -863,8 +1047,10 @@ module rce_slice_tb;
     snoop_at(j, cycle + 1);
     wait_idle();
     if (jobs[j].outcome != 3 || jobs[twin].outcome != 3) fail("duplicated page not aborted in both entries");
+    cpl_stall_percent = 20;
 
     // A page over 64 sectors hit after its end keeps outcome 2
+    $display("%0d: %s", cycle, "A page over 64 sectors hit after its end keeps outcome 2");
     j = new_job(PROFILE_OVER);
     assign_queue.push_back(j);
     while (jobs[j].end_cycle < 0) @(posedge clk);
@@ -873,6 +1059,7 @@ module rce_slice_tb;
     if (jobs[j].outcome != 2) fail($sformatf("page over 64 sectors hit after its end ended %0d", jobs[j].outcome));
 
     // Random hits over a run of pages
+    $display("%0d: %s", cycle, "Random hits over a run of pages");
     for (int k = 0; k < 10; k++) begin
       j = new_job(PROFILE_MIXED);
       assign_queue.push_back(j);
