@@ -12,7 +12,7 @@ STAMP := scripts/stamp.sh
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
-.PHONY: all synth-slice place-slice synth-top place-top vectors signoff ci check-slice check-top \
+.PHONY: ci-function ci-flow ci-early all synth-slice place-slice synth-top place-top vectors signoff ci check-slice check-top \
         flow-slice check-fail clean FORCE
 all: place-slice place-top
 
@@ -179,7 +179,22 @@ signoff: check-slice check-top
 	signoff run signoff/rce_slice.toml
 	signoff run signoff/alterf_rce.toml
 
-ci: flow-slice check-fail
+# CI: sign-off's function checks at both levels, the slice through placement with its checks,
+# and the early constraint checks on the placed slice and on the top's netlist
+SIGNOFF_CI := build/signoff/ci
+
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	signoff lock
+	signoff run signoff/rce_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rce_slice
+	signoff run signoff/alterf_rce.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/alterf_rce
+
+ci-flow: flow-slice check-slice check-fail
+
+ci-early: $(SLICE)/placed.odb $(TOP)/synth.v
+	signoff run signoff/rce_slice.toml --early $(SLICE)/placed.odb
+	signoff run signoff/alterf_rce.toml --early $(TOP)/synth.v
 
 clean:
 	rm -rf $(SLICE) $(TOP) $(CASES)
