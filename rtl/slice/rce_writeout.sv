@@ -53,15 +53,15 @@ module rce_writeout
   page_state_t                  state;
   logic [WRITE_ADDR_WIDTH-1:0]  sector_address;
 
-  // FETCH
-  logic                         fetch_active;
-  logic [3:0]                   fetch_words;
-  logic [3:0]                   fetch_issued;
-  logic [3:0]                   fetch_received;
-  logic                         fetch_full;
-  logic                         fetch_half;
-  logic                         fetch_start;
-  logic                         fetch_last;
+  // RING READS
+  logic [2:0]                   read_index;     // next word of the beat
+  logic [2:0]                   land_index;
+  logic                         landing;
+  logic                         landing_last;
+  logic                         output_free;
+  logic                         first_word_ok;
+  logic                         half_ready;
+  logic                         beat_complete;
   logic                         directory_active;
   logic                         directory_last;
 
@@ -71,24 +71,34 @@ module rce_writeout
   logic [WRITE_ADDR_WIDTH-1:0]  assembly_addr;
   logic [1:0]                   assembly_sector_en;
   logic                         assembly_move;
+  logic                         assembly_clear;
 
   // RETIRE
   logic                         retire_ready;
   logic                         done_space;
   logic [7:0]                   granted_count;
 
-  assign fetch_full = head_available >= 9'd8;
-  assign fetch_half = head_ended && (head_available == 9'd4);
-  assign fetch_start = (state == PAGE_SECTORS) && !head_discard && !fetch_active && !assembly_valid
-                       && (fetch_full || fetch_half);
-  assign fetch_last = fetch_active && read_data_valid && (fetch_received == fetch_words - 4'd1);
+  // Words are read one at a time whenever the packer leaves the port free. The first word of
+  // a beat lands a cycle after its read, so it is read only when the beat ahead of it has left
+  // the assembly by then.
+  assign landing = read_data_valid;
+  assign landing_last = landing && (land_index == 3'd7);
+  assign output_free = !wo_valid || wo_grant;
+  assign assembly_move = assembly_valid && output_free;
+  assign first_word_ok = !(assembly_valid || landing_last) || output_free;
+  assign read_request = (state == PAGE_SECTORS) && !head_discard && ((read_index != 3'd0) || first_word_ok);
+
+  // A page of an odd sector count ends with a half beat.
+  assign half_ready = (state == PAGE_SECTORS) && !head_discard && (read_index == 3'd4) && !landing
+                      && head_ended && (head_available == 9'd0);
+  assign beat_complete = (landing_last && !head_discard) || half_ready;
+
+  assign assembly_clear = !assembly_valid || assembly_move;
   assign directory_last = directory_active && dir_word_valid && (dir_word_index == 3'd7);
-  assign read_request = fetch_active && (fetch_issued != fetch_words) && !head_discard;
-  assign dir_start = (state == PAGE_SECTORS) && !head_discard && !fetch_active && !assembly_valid
-                     && head_ended && (head_available == 9'd0);
+  assign dir_start = (state == PAGE_SECTORS) && !head_discard && (read_index == 3'd0) && !landing
+                     && assembly_clear && head_ended && (head_available == 9'd0);
   assign retire_ready = !assembly_valid && !wo_valid && done_space;
   assign head_retire = (state == PAGE_RETIRE) && retire_ready;
-  assign assembly_move = assembly_valid && (!wo_valid || wo_grant);
 
   // PAGE SEQUENCE
   always_ff @(posedge clk) begin
@@ -117,7 +127,7 @@ module rce_writeout
           end
         end
         PAGE_DRAIN: begin
-          if (head_ended && (head_available == 9'd0) && !fetch_active) begin
+          if (head_ended && (head_available == 9'd0) && !landing) begin
             state <= PAGE_RETIRE;
           end
         end
@@ -144,34 +154,25 @@ module rce_writeout
   always_ff @(posedge clk) begin
     if (state == PAGE_SETUP) begin
       sector_address <= {page_set, 4'b0000};
-    end else if (fetch_start) begin
+    end else if (beat_complete) begin
       sector_address <= sector_address + 34'd1;
     end
   end
 
-  // RING FETCH
-  // A fetch that the abort cuts short waits for its last read word and is then dropped.
+  // WORD COUNTS
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_active <= 1'b0;
-      fetch_words <= 4'd0;
-      fetch_issued <= 4'd0;
-      fetch_received <= 4'd0;
-    end else if (fetch_start) begin
-      fetch_active <= 1'b1;
-      fetch_words <= fetch_full ? 4'd8 : 4'd4;
-      fetch_issued <= 4'd0;
-      fetch_received <= 4'd0;
-    end else if (fetch_active) begin
-      if (read_grant) begin
-        fetch_issued <= fetch_issued + 4'd1;
-      end
-      if (read_data_valid) begin
-        fetch_received <= fetch_received + 4'd1;
-      end
-      if (fetch_last || (head_discard && !read_data_valid && (fetch_received == fetch_issued))) begin
-        fetch_active <= 1'b0;
-      end
+      read_index <= 3'd0;
+    end else if ((state == PAGE_SETUP) || half_ready) begin
+      read_index <= 3'd0;
+    end else if (read_grant) begin
+      read_index <= read_index + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      land_index <= read_index;
     end
   end
 
@@ -189,7 +190,7 @@ module rce_writeout
   // BEAT ASSEMBLY
   for (genvar w = 0; w < 8; w++) begin : g_assembly_word
     always_ff @(posedge clk) begin
-      if (fetch_active && read_data_valid && (fetch_received[2:0] == 3'(w))) begin
+      if (landing && (land_index == 3'(w))) begin
         assembly_data[RING_WORD_BITS*w +: RING_WORD_BITS] <= read_data;
       end else if (directory_active && dir_word_valid && (dir_word_index == 3'(w))) begin
         assembly_data[RING_WORD_BITS*w +: RING_WORD_BITS] <= dir_word_data;
@@ -198,9 +199,9 @@ module rce_writeout
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_start) begin
+    if (beat_complete) begin
       assembly_addr <= sector_address;
-      assembly_sector_en <= fetch_full ? 2'b11 : 2'b01;
+      assembly_sector_en <= half_ready ? 2'b01 : 2'b11;
     end else if (dir_start) begin
       assembly_addr <= {2'b00, page_dir};
       assembly_sector_en <= 2'b11;
@@ -210,7 +211,7 @@ module rce_writeout
   always_ff @(posedge clk) begin
     if (rst) begin
       assembly_valid <= 1'b0;
-    end else if ((fetch_last && !head_discard) || directory_last) begin
+    end else if (beat_complete || directory_last) begin
       assembly_valid <= 1'b1;
     end else if (assembly_move) begin
       assembly_valid <= 1'b0;
