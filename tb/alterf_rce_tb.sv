@@ -923,6 +923,11 @@ module alterf_rce_tb;
   bit stream_stop = 0;
   bit stream_running = 0;
 
+  // The hit reaches the slice's compare three cycles after the snoop, before its last beat does.
+  function automatic bit hit_while_loading(int j);
+    return jobs[j].hit_cycle >= 0 && (jobs[j].load_done < 0 || jobs[j].hit_cycle + 3 <= jobs[j].load_done);
+  endfunction
+
   // Checks one completion record against the job's events.
   function automatic string judge(int j, int outcome, int sectors, int slice);
     int total;
@@ -944,6 +949,9 @@ module alterf_rce_tb;
     end
     if (outcome == OUTCOME_ABORTED) begin
       if (!jobs[j].snooped) return "aborted with no snoop on the page";
+      // The record counts the sectors packed when packing stopped, none for a page hit while loading.
+      if (sectors > total) return $sformatf("aborted with sectors %0d, more than its %0d", sectors, total);
+      if (hit_while_loading(j) && sectors != 0) return $sformatf("aborted while loading with sectors %0d", sectors);
       return "";
     end
     return $sformatf("outcome %0d without a CAS", outcome);
@@ -1511,6 +1519,21 @@ module alterf_rce_tb;
     write_stall_percent = 0;
     return_pause_percent = 0;
     snoop_background_percent = 0;
+
+    // Snoop while loading on each slice in turn, with the next page waiting in the other buffer: the
+    // hit page stops its reads and ends with no sectors, the other page is kept.
+    $display("%0d: %s", cycle, "Snoop while loading on each slice");
+    for (int s = 0; s < SLICES; s++) begin
+      set_slice_enable(SLICES'(1) << s);
+      lone_job(PROFILE_2K, j);
+      lone_job(PROFILE_1K, buddy);
+      while (jobs[j].next_beat < 24) @(posedge core_clk);
+      snoop_plan.push_back('{at: cycle + 1, page: jobs[j].page});
+      wait_all_done();
+      if (jobs[j].slice != s || jobs[buddy].slice != s) fail($sformatf("pages for slice %0d ran on %0d and %0d", s, jobs[j].slice, jobs[buddy].slice));
+      if (jobs[j].outcome != OUTCOME_ABORTED || jobs[buddy].outcome > OUTCOME_KEPT_2K)
+        fail($sformatf("slice %0d, snoop while loading: outcomes %0d and %0d", s, jobs[j].outcome, jobs[buddy].outcome));
+    end
     set_slice_enable(SLICES'(1));
 
     // Probe: cycles from the accepted directory beat to the CAS on the port
@@ -1740,6 +1763,7 @@ module alterf_rce_tb;
     logic [31:0] value;
     bit error;
     int refused;
+    int held_count;
     burst_percent = 2;
     set_slice_enable('0);
     expect_read(REG_CPL_LO, 32'h0);
@@ -1772,7 +1796,53 @@ module alterf_rce_tb;
     polling = 1;
     wait_all_done();
     if (completions != 22) fail($sformatf("%0d completions, expected 22", completions));
+
+    // Write port held until the slices' rings fill, then mostly not ready, so that the packers stall on
+    // full rings for long spells and page ends (on a last line with no sectors, or after a cut at 64
+    // sectors) wait there while the next page's first line is read
+    $display("%0d: %s", cycle, "Write port held until the rings fill");
+    burst_percent = 0;
+    write_hold_until = 64'h7FFF_FFFF_FFFF_FFFF;
+    stream.delete();
+    for (int k = 0; k < 3 * SLICES; k++) begin
+      int j;
+      j = new_job((k / SLICES == 1) ? PROFILE_OVER : PROFILE_FULL_2K);
+      if (k / SLICES != 1) zero_last_line(j);
+      stream.push_back(j);
+      push_queue.push_back(j);
+    end
+    wait_core_cycles(2000);
+    if (!wr_valid) fail("no write offered after 2000 cycles with the write port held");
+    write_hold_until = cycle + 1;
+    write_stall_percent = 85;
+    wait_all_done();
+    write_stall_percent = 10;
+
+    // Completions left unread until every slice holds all the pages that its entries allow, then read
+    $display("%0d: %s", cycle, "Every tracker entry in use");
+    polling = 0;
+    queue_jobs(16 + 14 * SLICES + 16, PROFILE_1K);
+    held_count = -1;
+    for (int tries = 0; tries < 100; tries++) begin
+      wait_core_cycles(600);
+      ahb_read(REG_STATUS, value, error);
+      if (!error && value[20:16] == 5'd16 && int'(value[12:8]) == held_count && push_queue.size() == 0) break;
+      held_count = error ? -1 : int'(value[12:8]);
+    end
+    $display("entries full: STATUS %h, %0d jobs taken", value, 16 + 14 * SLICES + 16 - int'(value[12:8]));
+    if (value[20:16] != 5'd16 || push_queue.size() != 0) fail($sformatf("engine never filled: STATUS %h", value));
+    core_register_read(REG_ENGINE_STATUS, value);
+    if (value[SLICES-1:0] != ALL_SLICES) fail($sformatf("slices idle with their completions held: %b", value[SLICES-1:0]));
+    polling = 1;
+    wait_all_done();
   endtask
+
+  // A last line of zeros, stored raw, gives a page end with no words behind it.
+  function automatic void zero_last_line(int j);
+    job_lines[j][31] = '0;
+    job_metas[j][31] = 7'h7C;
+    pack_page(job_lines[j], job_metas[j], job_results[j]);
+  endfunction
 
   task automatic test_ahb();
     logic [31:0] value;
@@ -1916,7 +1986,8 @@ module alterf_rce_tb;
     set_bases();
     case (test_name)
       "workload": watchdog_ns = 30000.0;
-      "reset_both", "aborts": watchdog_ns = 40000.0;
+      "reset_both", "queues": watchdog_ns = 40000.0;
+      "aborts": watchdog_ns = 60000.0;
       default: watchdog_ns = 25000.0;
     endcase
     power_up_resets();

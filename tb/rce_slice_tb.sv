@@ -188,6 +188,7 @@ module rce_slice_tb;
   int take_stall_percent = 10;
   longint take_from = 0;
   bit grant_hold = 0;
+  bit cpl_hold = 0;
 
   // SEQUENCER MODEL
   int assign_queue[$];
@@ -240,6 +241,8 @@ module rce_slice_tb;
   bit record_shown = 0;
   logic [45:0] record_payload;
   bit request_shown = 0;
+  bit prior_request_valid = 0;
+  logic [3:0] prior_request_entry;
   logic [167:0] request_payload;
 
   // SNOOPS
@@ -365,6 +368,11 @@ module rce_slice_tb;
     jobs[j].outcome = int'(sq_cpl_outcome);
     jobs[j].sectors = int'(sq_cpl_sectors);
     if (jobs[j].done != jobs[j].granted) fail($sformatf("completion of page %h with beats not yet done", sq_cpl_page));
+    // An aborted page reports the count at which packing stopped, so none when it never left loading.
+    if (sq_cpl_outcome == 3'd3 && int'(sq_cpl_sectors) > total)
+      fail($sformatf("aborted page %h: sectors %0d, more than its %0d", sq_cpl_page, sq_cpl_sectors, total));
+    if (sq_cpl_outcome == 3'd3 && jobs[j].hit_while_loading && sq_cpl_sectors != 7'd0)
+      fail($sformatf("page %h aborted while loading: sectors %0d", sq_cpl_page, sq_cpl_sectors));
     if (wo_valid && owner.exists(wo_addr) && owner[wo_addr] == j)
       fail($sformatf("completion of page %h with a beat of it held on wo_valid", sq_cpl_page));
     if (jobs[j].issued) begin
@@ -435,6 +443,7 @@ module rce_slice_tb;
   // SLICE PORT MODELS
   always @(posedge clk) begin
     int e;
+    bit request_steady;
     if (running) begin
       // OUTPUTS OF THIS CYCLE
       if (sn_valid) snoop_seen[cycle] = sn_page;
@@ -526,8 +535,12 @@ module rce_slice_tb;
       ts_grant <= 1'b0;
       request_shown = ts_req_valid && ts_block == 0 && !taken[ts_req_entry] && !entry_hit[ts_req_entry];
       request_payload = {ts_req_entry, ts_req_page, ts_req_old, ts_req_new};
+      // The swap unit takes only a request that the pins showed with one entry in two cycles running.
+      request_steady = ts_req_valid && prior_request_valid && ts_req_entry == prior_request_entry;
+      prior_request_valid = ts_req_valid;
+      prior_request_entry = ts_req_entry;
       if (ts_block > 0) ts_block--;
-      else if (ts_req_valid && !pending_valid && !taken[ts_req_entry] && !aborted[ts_req_entry] && cycle >= take_from
+      else if (request_steady && !pending_valid && !taken[ts_req_entry] && !aborted[ts_req_entry] && cycle >= take_from
                && $urandom_range(99) >= take_stall_percent) begin
         take_cas_request();
         pending_valid = 1;
@@ -575,7 +588,7 @@ module rce_slice_tb;
       record_shown = sq_cpl_valid && cpl_block == 0;
       record_payload = {sq_cpl_page, sq_cpl_outcome, sq_cpl_sectors};
       if (cpl_block > 0) cpl_block--;
-      else if (sq_cpl_valid && $urandom_range(99) >= cpl_stall_percent) begin
+      else if (sq_cpl_valid && !cpl_hold && $urandom_range(99) >= cpl_stall_percent) begin
         take_completion();
         frees_owed++;
         sq_cpl_grant <= 1'b1;
@@ -594,10 +607,11 @@ module rce_slice_tb;
         sn_page <= {4'($urandom()), 32'($urandom())};
       end
 
-      // Assignment, kept clear of entries being freed so that the lowest free entry is known
+      // Assignment, kept clear of entries being freed so that the lowest free entry is known. While
+      // completions are held no entry can be freed.
       sq_assign_valid <= 1'b0;
       if (assign_queue.size() > 0 && sq_entry_avail && free_entries() >= 2 && cycle + 1 - last_assign >= 4
-          && cycle - last_free >= 4 && frees_owed == 0 && !sq_cpl_valid) begin
+          && cycle - last_free >= 4 && frees_owed == 0 && (!sq_cpl_valid || cpl_hold)) begin
         int b;
         b = (buffer_job[0] < 0) ? 0 : (buffer_job[1] < 0) ? 1 : -1;
         if (b >= 0) begin
@@ -856,6 +870,59 @@ module rce_slice_tb;
     wait_idle();
   endtask
 
+  // Grants withheld until the ring is full, then given rarely, so that the packer stalls on a full
+  // ring for long spells and page ends (some on a last line with no words, one cut at 64 sectors)
+  // meet a full ring.
+  task automatic ring_full();
+    page_lines_t lines;
+    page_meta_t metas;
+    for (int k = 0; k < 6; k++) begin
+      make_page((k == 2) ? PROFILE_OVER : (k == 4) ? PROFILE_2K : PROFILE_FULL_2K, lines, metas);
+      if (k % 2 == 0) begin
+        lines[31] = '0;
+        metas[31] = 7'h7C;
+      end
+      assign_queue.push_back(add_job(lines, metas));
+    end
+    grant_hold = 1;
+    repeat (1500) @(posedge clk);
+    if (!wo_valid) fail("no write-out beat held after 1500 cycles without grants");
+    grant_hold = 0;
+    grant_stall_percent = 95;
+    wait_idle();
+    grant_stall_percent = 20;
+  endtask
+
+  // Completions held until every entry that the slice may take is in use, then released. Every third
+  // entry from entry 2 on is snooped while its page loads.
+  task automatic all_entries();
+    longint start;
+    int list[$];
+    bit snooped[int];
+    cpl_hold = 1;
+    for (int k = 0; k < ENTRIES; k++) begin
+      list.push_back(new_job((k % 3 == 0) ? PROFILE_1K : PROFILE_ZERO));
+      assign_queue.push_back(list[k]);
+    end
+    start = cycle;
+    while (free_entries() > 1 && cycle - start < 12000) begin
+      @(posedge clk);
+      foreach (list[k]) begin
+        int j;
+        j = list[k];
+        if (jobs[j].assigned && jobs[j].entry % 3 == 2 && !snooped.exists(j) && cycle > jobs[j].assign_cycle + 30) begin
+          snoop_at(j, cycle + 1);
+          snooped[j] = 1;
+        end
+      end
+    end
+    if (free_entries() > 1) fail($sformatf("only %0d entries taken with completions held", ENTRIES - free_entries()));
+    repeat (800) @(posedge clk);
+    if (sq_entry_avail) fail("sq_entry_avail high with one entry free");
+    cpl_hold = 0;
+    wait_idle();
+  endtask
+
   task automatic snoop_at(input int j, input longint at);
     snoop_plan.push_back('{at: at, page: jobs[j].page});
   endtask
@@ -1088,6 +1155,8 @@ module rce_slice_tb;
         run_page_vectors(count);
         $display("%0d reference pages", count);
         run_pages(24);
+        ring_full();
+        all_entries();
       end
       "abort": test_abort();
       default: fail($sformatf("unknown test %s", test_name));
