@@ -66,6 +66,9 @@ set_input_delay {*}$core -max 450 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 450 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+# scan_clk is idle here, where the root muxes do not select it, and gets the scan budget
+set_input_delay {*}$core -max 450 [get_ports scan_clk]
+set_input_delay {*}$core -min 0 [get_ports scan_clk]
 set_input_delay {*}$fabric -max 1000 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]
 set_output_delay {*}$fabric -max 1000 [get_ports "scan_out\[$fabric_chain\]"]
@@ -73,7 +76,9 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 
 # RESETS
 # Both reset pins are asynchronous and reach only the first stages of the reset
-# synchronizers, in both domains; their delay is bounded to one core cycle
+# synchronizers, in both domains. They are launched at time 0 of core_clk only to give their
+# paths a start; the bound of one core cycle below governs them.
+set_input_delay {*}$core 0 [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The synchronizers take either edge of a reset at any time, so there is no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

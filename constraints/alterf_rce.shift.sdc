@@ -19,13 +19,12 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # PORT BUDGETS
-# Every other port is timed against scan_clk in shift, the functional clock pins aside,
-# which the root muxes do not select
+# Every other port is timed against scan_clk, the idle functional clock pins too
 source /opt/signoff/sdc.tcl
 set scan [at_mean_arrival scan_clk]
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ni {scan_mode scan_en core_clk fabric_clk}} {
+  if {[get_full_name $port] ni {scan_mode scan_en}} {
     lappend inputs $port
   }
 }

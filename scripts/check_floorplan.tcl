@@ -359,7 +359,7 @@ if {$level eq "alterf_rce"} {
     }
   }
   foreach row [list [lrange $slices 0 [expr {$columns - 1}]] [lrange $slices $columns end]] {
-    set row [lsort -command {apply {{a b} {expr {[[lindex $a 1] getBBox] xMin] - [[lindex $b 1] getBBox] xMin]}}}} $row]
+    set row [lsort -command {apply {{a b} {expr {[[[lindex $a 1] getBBox] xMin] - [[[lindex $b 1] getBBox] xMin]}}}} $row]
     for {set i 1} {$i < [llength $row]} {incr i} {
       set gap [expr {[[[lindex $row $i 1] getBBox] xMin] - [[[lindex $row [expr {$i - 1}] 1] getBBox] xMax]}]
       if {$gap <= 0 || $gap > 12.0 * $dbu + $tolerance} {
@@ -377,7 +377,7 @@ if {$level eq "alterf_rce"} {
   set found ""
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {[near [$box dx] [expr {36 * $dbu}] $tolerance] && [near [$box dy] [expr {36 * $dbu}] $tolerance]} {
+    if {[near [$box getDX] [expr {36 * $dbu}] $tolerance] && [near [$box getDY] [expr {36 * $dbu}] $tolerance]} {
       set found $box
     }
   }
@@ -411,6 +411,20 @@ if {$level eq "alterf_rce"} {
       if {[$box xMin] < [$found xMax] && [$found xMin] < [$box xMax] &&
           [$box yMin] < [$found yMax] && [$found yMin] < [$box yMax]} {
         fail "[$inst getName] lies in the keep-out"
+      }
+    }
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+          if {[$wire isVia]} continue
+          set layer [[$wire getTechLayer] getName]
+          if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} continue
+          if {[$wire xMin] < [$found xMax] && [$found xMin] < [$wire xMax] &&
+              [$wire yMin] < [$found yMax] && [$found yMin] < [$wire yMax]} {
+            fail "[$net getName] has a $layer shape in the keep-out"
+            break
+          }
+        }
       }
     }
   }

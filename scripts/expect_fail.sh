@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# A deliberate bad input must make its check fail, and fail for the reason given.
 set -uo pipefail
 reason=$1
 log=$2

@@ -8,7 +8,7 @@ gds = "build/alterf_rce/final.gds"
 
 # Scan ports in functional mode: each chain is timed on its own domain's clock
 [[timing.port]]
-name = ["scan_in*", "scan_out*"]
+name = ["scan_in*", "scan_out*", "scan_clk"]
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]

@@ -56,20 +56,33 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
 }
 
+# Rows are cut at the keep-out, so that no cell, tap or endcap can stand in it
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  if {[$row_box yMax] <= [lindex $box 1] || [$row_box yMin] >= [lindex $box 3]} continue
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$row_box yMin]
+  set left [$row_box xMin]
+  set right [$row_box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([lindex $box 0] - $left) / $width}]
+  set east_start [expr {$left + int(ceil(double([lindex $box 2] - $left) / $width)) * $width}]
+  set east_sites [expr {($right - $east_start) / $width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $width
+  }
+}
+
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x 2 -halo_width_y 2
-
-# No row may enter the keep-out, so taps found there are removed with it
-foreach inst [$block getInsts] {
-  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-  set cell [$inst getBBox]
-  if {[$cell xMax] > [lindex $box 0] && [$cell xMin] < [lindex $box 2] &&
-      [$cell yMax] > [lindex $box 1] && [$cell yMin] < [lindex $box 3]} {
-    odb::dbInst_destroy $inst
-  }
-}
 
 # PINS
 # Read and write ports on the south edge, snoop and swap on the west end of the spine,
