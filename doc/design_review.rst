@@ -6,9 +6,10 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 the requirements and the plan. Rows R1 to R15 are the findings of the design review of the plan.
 Rows C1 to C6 came from a second reading of the plan after those fixes. Every row was serious
 enough to break function, timing or a budget, and every fix is in the plan. Row T1 came from the
-first bench runs on the RTL and is open. The last column names the top bench runs, the slice
-bench runs (marked "slice"), the Murphi models (``make model``), the floorplan check
-(``scripts/check_floorplan.tcl``) and the sign-off checks that cover each row.
+first bench runs on the RTL and is fixed. The last column names the top bench runs
+(``+test=`` of ``alterf_rce_tb``), the slice bench runs (marked "slice"), the Murphi models
+(``make model``), the floorplan check (``scripts/check_floorplan.tcl``) and the sign-off checks
+that cover each row.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +25,8 @@ bench runs (marked "slice"), the Murphi models (``make model``), the floorplan c
        inside the third lower-row slice. Moved to a channel it took 10 um of a 50 um spine, and
        the grid removed a bump at the wrong site.
      - serious
-     - Landscape slices. As built, a 665.4 x 415.8 um die with a 147.1 um spine, the keep-out at
-       its nominal place in the spine 12.4 um above the lower row with 98.6 um above it, and the
+     - Landscape slices. As built, a 657.6 x 410.9 um die with a 145.4 um spine, the keep-out at
+       its nominal place in the spine 12.1 um above the lower row with 97.3 um above it, and the
        bump at that site removed.
      - ``scripts/check_floorplan.tcl``, ``signoff ir`` with the real bump map
    * - R2
@@ -33,7 +34,7 @@ bench runs (marked "slice"), the Murphi models (``make model``), the floorplan c
        needed 130 um, which gave 49.6%.
      - serious
      - Landscape outline, source buffers at the side edges, ring and remap store on the far edge.
-       As built, 155.8 x 129.9 um at 52.7%.
+       As built, 153.9 x 128.25 um at 52.9%.
      - ``scripts/check_floorplan.tcl``
    * - R3
      - Write-out started only after the keep decision, so a 2 KB page of 16 raw and 16 zero
@@ -123,7 +124,8 @@ bench runs (marked "slice"), the Murphi models (``make model``), the floorplan c
      - serious
      - A four-beat return queue spaces beats per slice and pushes back through a registered
        ``rd_ret_ready``.
-     - ``workload``, ``worst2k``
+     - ``workload``, ``worst2k``, ``aborts`` (returns held at the port), ``queues`` (bunched
+       returns)
    * - C2
      - A page over 64 sectors kept packing until its end, and the write-out, which trails the
        packer, wrote past its 2 KB set into the next one.
@@ -159,8 +161,12 @@ bench runs (marked "slice"), the Murphi models (``make model``), the floorplan c
      - ``reset_core``, ``reset_fabric``, ``reset_both``, ``signoff slack``
    * - T1
      - The all-2 KB stream gave 70.7 to 72.3 cycles a page over ten seeds against the 65 of the
-       packed-port estimate, and two seeds exceed 72. A slice takes about 575 cycles a 2 KB page
+       packed-port estimate, and two seeds exceeded 72. The write-out fetched whole beats and
+       left the ring port idle for 86 cycles a page, so a slice took about 575 cycles a 2 KB page
        instead of 520.
      - serious
-     - Open, being worked on.
-     - ``worst2k``
+     - Fixed. The write-out reads the head page's words one at a time in every ring-port cycle
+       that the packer leaves free, and starts a beat only when the beat ahead will have left the
+       assembly register. Over seeds 1 to 10 ``worst2k`` gives 67.25 to 68.08 and ``workload``
+       67.45 to 68.30, both at the bench's L2 bound of 67.7 (run record *All-2 KB page rate*).
+     - ``worst2k``, ``workload``, slice ``pages``

@@ -317,7 +317,7 @@ sn_valid          in  1     broadcast snoop
 sn_page           in  36
 wo_valid          out 1     beat held until wo_grant
 wo_addr           out 34
-wo_sector_en      out 2
+wo_sector_en      out 2     2'b11, or 2'b01 on the last sector beat of a page of odd *T*
 wo_data           out 512
 wo_grant          in  1     pulse, beat taken by the arbiter
 wo_done           in  1     pulse, one earlier granted beat was taken on ``wr_``, in grant order

@@ -37,9 +37,12 @@ A page is 32 lines of 128 B, read as 64 beats of 512 bits (beat *b* holds half *
    Raw lines are encoded. Lines stored in any other encoding are copied as stored.
 5. The packer appends the line's sectors to the packed ring (256 x 64 bits) and writes one
    16-bit remap record a line into the remap store.
-6. The write-out reads the ring in the port cycles that the packer leaves free, from the first
-   complete beat on, and writes sectors to the set before the page is decided. This is safe
-   because a page that is not kept never gets a CAS and its writes stay inside its 2 KB set.
+6. The write-out reads the head page's words one at a time, in every ring-port cycle that the
+   packer leaves free and as soon as the packer has written them, and assembles them into beats.
+   It reads the first word of a beat only when the beat ahead will have left the assembly
+   register by the time the word lands. A page of an odd sector count ends with a half beat
+   (sector enables 2'b01). Sectors therefore reach the set before the page is decided. This is
+   safe because a page that is not kept never gets a CAS and its writes stay inside its 2 KB set.
 7. At the page end the sector count decides: 1 KB, 2 KB or not kept. A kept page then writes its
    directory (8 remap words, one beat) to the directory slot.
 8. When every beat of the page has been accepted on the write port, the slice hands its CAS
@@ -172,12 +175,21 @@ read latency of up to about 240 cycles even on all-2 KB pages.
 the CAS round trip must stay under about 60 cycles, which leaves room for the request and
 acknowledge registers. The bench's tag store answers in 8 to 40 cycles.
 
-**Measured.** The all-2 KB run (``worst2k``) gives 70.7 to 72.3 cycles a page over ten seeds
-(mean 71.7) with an L2 latency of 12 to 90 cycles and both ports always ready, against the 65 of
-the packed-port estimate, and two seeds exceed 72. The read port is busy in 90 to 93% of its
-slots, and pages start in groups of eight about 575 cycles apart, so a slice takes about 575
-cycles a 2 KB page instead of 520. With a latency of 12 to 20 cycles the run gives 69.6 to 71.1,
-and the mixed ``workload`` run gives 67.4 to 68.1. The gap to the estimate is open.
+**Measured.** Over seeds 1 to 10, with an L2 latency of 12 to 90 cycles and both ports always
+ready, the benches give the following.
+
+============ ================ ==============
+Run          Pages a seed     Cycles a page
+============ ================ ==============
+``worst2k``  72, all 2 KB     67.25 to 68.08
+``workload`` 88, mixed        67.45 to 68.30
+============ ================ ==============
+
+Both runs sit at the bench's own L2 bound rather than at the packed port. The bench's L2 holds
+back a return in 4% of cycles, so at most 0.96 returns arrive a cycle and the 128 read IDs fill.
+Every idle read slot in the window then waits for a free ID, and the 65 reads of a page take
+65 / 0.96 = 67.7 cycles. The run record *All-2 KB page rate* gives the write-out change that
+brought the all-2 KB run there from 70.7 to 72.3.
 
 Snoop abort
 ===========
@@ -532,8 +544,8 @@ Floorplan
 Slice
 -----
 
-The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, 155.844 x
-129.870 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5, with
+The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, 153.900 x
+128.250 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5, with
 ``clk`` in the middle, the ``rr_``, ``sn_`` and ``ts_`` pins west of it and the ``wo_`` and ``sq_``
 pins east of it. The source buffers stand upright at the west and east edges against the far
 (south) edge with their pins facing inward, the west one mirrored about y. The packed ring and the
@@ -546,28 +558,28 @@ Top
 ---
 
 The top is a rectangle of 1.6:1 on M1 to M7, with M8 and M9 for power only. For eight slices it
-is 665.388 x 415.800 um (276,700 um²).
+is 657.612 x 410.940 um (270,200 um²).
 
 - Two rows of four slices with 12 um channels. The lower row is unflipped and the upper row is
   mirrored about x, so every slice turns its pin edge to the spine.
 - From south to north: a 6 um strip for the read and write port registers, the lower row
-  (y 6 to 135.9), the spine (y 135.9 to 282.9, 147.1 um), the upper row (y 282.9 to 412.8) and a
-  3 um margin. The slices of each row start at x = 3, 170.8, 338.7 and 506.5.
+  (y 6 to 134.25), the spine (y 134.25 to 279.69, 145.4 um), the upper row (y 279.69 to 407.94)
+  and a 3 um margin. The slices of each row start at x = 3, 168.9, 334.8 and 500.7.
 - The south port buses reach the spine on M7 over the lower row, the only layer that the top has
   over a slice. AHB-Lite and scan pins sit on the north edge, with their registers at the head of
   the upper row's middle channel. Snoop and swap pins sit on the west edge at the spine.
 - The top's units sit in the spine: snoop and swap at the west end, and the sequencer, clock
-  root, per-slice gates and merge root at the centre (332.7, 209.4).
+  root, per-slice gates and merge root at the centre (328.8, 207.0).
 - The package keep-out (36 x 36 um) is centred at 60% of the width and 40% of the height,
-  (399.2, 166.3), so it spans x 381.2 to 417.2 and y 148.3 to 184.3. That lies in the spine,
-  12.4 um above the lower row, with 98.6 um of spine above it for the buses that bend around it.
+  (394.6, 164.4), so it spans x 376.6 to 412.6 and y 146.4 to 182.4. That lies in the spine,
+  12.1 um above the lower row, with 97.3 um of spine above it for the buses that bend around it.
   It gets a placement blockage, routing blockages on M1 to M7 and no rows, and the bump site
   inside it is removed.
-- The keep-out sits over slice-local x 42.5 to 78.5 um of the third lower-row slice's pin edge,
-  where the pin plan puts 557 pins, most of them ``rr_data``. Their wires turn east or west in
-  the 12.4 um gap on M4 and M6, which holds about 318 tracks at 70% on each side, 636 in all.
-- The slice count stays at eight. Six slices would give a die of about 498 x 311 um whose
-  keep-out, centred 124 um up, falls on the lower row (which ends at 135.9 um). Seven slices need
+- The keep-out sits over slice-local x 41.8 to 77.8 um of the third lower-row slice's pin edge,
+  where the pin plan puts 551 pins, most of them ``rr_data``. Their wires turn east or west in
+  the 12.1 um gap on M4 and M6, which holds about 309 tracks at 70% on each side, 618 in all.
+- The slice count stays at eight. Six slices would give a die of about 492 x 307 um whose
+  keep-out, centred 123 um up, falls on the lower row (which ends at 134.25 um). Seven slices need
   the width of a row of four, so they take the eight-slice die. The counts are in *Slice count
   after the first synthesis*.
 
@@ -578,7 +590,7 @@ Clock structure
 spine centre. The scan mux, the per-slice root gates (``rce_icg``, enable = sequencer enable
 register | core reset, test_enable = ``scan_en``) and the broadcast register's gate sit there.
 The sequencer's enable registers are placed beside the gates. Each slice's ``clk`` pin is at the
-middle of its pin edge, 157 to 325 um of route from the gates. The top's tree is balanced
+middle of its pin edge, 156 to 322 um of route from the gates. The top's tree is balanced
 against the slice's insertion delay from its Liberty view and checked by flat timing of both
 levels. The fabric tree is local to the AHB slave and the queue ends at the north of the spine
 centre.
@@ -608,20 +620,36 @@ Power grid
 Budgets
 =======
 
-**Slice outline.** The first synthesis (``make synth-slice``) gave 40,551 cells with 5,450 um²
-of standard cells, 9,162 flops and 184 inferred clock gates. The plan's estimate of 26,000 cells
-(3,120 um²) had given 126 x 105 um. The flops become scan flops of the same flavour, which brings
-the cells to 6,205 um². Placement repair adds about 4% and taps 1%, and the four macros are
-2 × 16.72 × 84 + 16.72 × 42 + 16.72 × 21.6 = 3,872 um². At 53% that is
-(6,205 × 1.05 + 3,872) / 0.53 = 19,600 um² of core, which at 1.2:1 on the row and site grid is
-153.468 x 127.710 um. About 1.1 um all round for the pins gives the die of 155.844 x 129.870 um
-(1.200:1). The placed slice (``make place-slice``) has 45,549 instances, 2,433 of them taps, at
-52.7%. The far edge holds 67 um of macros across its 153.5 um, and the source buffers leave
-43.7 um of their side edges free towards the pin edge.
+**Slice outline.** Synthesis of the current RTL (``make synth-slice``) gives 37,894 cells,
+9,057 um² with the four macros, of which 5,185 um² are standard cells, with 9,157 flops and 184
+inferred clock gates. The plan's estimate of 26,000 cells (3,120 um²) had given 126 x 105 um.
+The flops become scan flops of the same flavour, which brings the cells to 5,941 um². Placement
+repair adds about 4% and taps 1%, and the four macros are 2 × 16.72 × 84 + 16.72 × 42 + 16.72 ×
+21.6 = 3,872 um². At 53% that is (5,941 × 1.05 + 3,872) / 0.53 = 19,075 um² of core, which at
+1.2:1 on the row and site grid is 151.308 x 126.090 um. Margins for the pins of 1.08 um at the
+north and south edges and 1.296 um at the east and west edges keep the die at 1.200:1, 153.900 x
+128.250 um. The far edge holds 67 um of macros across its 151.3 um, and the source buffers leave
+42.1 um of their side edges free towards the pin edge.
+
+The placed slice (``make place-slice``) gives the following at SS with an ideal clock and
+parasitics estimated from placement.
+
+============================== ===========================================
+Figure                         Value
+============================== ===========================================
+instances                      42,753 (40,346 cells, 2,403 taps, 4 macros)
+utilization                    52.9%
+SLVT share of cells            14.9%
+setup after detailed placement WNS +7.3 ps, TNS 0
+============================== ===========================================
+
+The worst path is the output ``ts_req_page[7]``, whose edge register is placed inside the
+tracker area, so it uses 225 ps of its 232 ps. The edge registers are not yet held near the pin
+edge, and holding them there is the first step to win the margin back.
 
 **Slice pins.** The ports add up to 1,484 pins (688 in, 796 out), of which 1,024 are the read and
-write data. The 155.8 um edge has 4,329 tracks on M3 and 3,247 on M5, so a pin on every third
-track of either layer gives about 2,520 places.
+write data. The 153.9 um edge has 4,275 tracks on M3 and 3,206 on M5, so a pin on every third
+track of either layer gives about 2,490 places.
 
 **Slice port budgets.** Every slice port is registered at the slice edge, so the cycle is split
 at the pin. The external delays are set against the mean clock arrival at the slice's registers
@@ -652,15 +680,15 @@ At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
   top needs only a clock-to-output above the 8 ps hold uncertainty. A minimum of 0 at the outputs
   asks the same 8 ps of the slice.
 
-**Top outline.** Four slices and three channels are 4 × 155.844 + 3 × 12 = 659.4 um, plus 3 um
-at each side, 665.388 um on the site grid. At 1.6:1 the height is 415.8 um on the row grid,
-which leaves 415.8 − 2 × 129.87 − 6 − 3 = 147.1 um of spine. The floorplan stage of ``make
+**Top outline.** Four slices and three channels are 4 × 153.9 + 3 × 12 = 651.6 um, plus 3 um
+at each side, 657.612 um on the site grid. At 1.6:1 the height is 410.94 um on the row grid,
+which leaves 410.94 − 2 × 128.25 − 6 − 3 = 145.4 um of spine. The floorplan stage of ``make
 place-top`` builds this die from the placed slice's abstract, and the top's own first synthesis
 (``make synth-top``, slices as black boxes) gave 42,416 cells.
 
-**Keep-out.** The keep-out's centre at 60% and 40% of the die is (399.2, 166.3) um, so its lower
-edge at y 148.3 lies 148.3 − (6 + 129.87) = 12.4 um above the lower row and its upper edge leaves
-(415.8 − 3 − 129.87) − 184.3 = 98.6 um of spine above it.
+**Keep-out.** The keep-out's centre at 60% and 40% of the die is (394.6, 164.4) um, so its lower
+edge at y 146.38 lies 146.38 − (6 + 128.25) = 12.1 um above the lower row and its upper edge
+leaves (410.94 − 3 − 128.25) − 182.38 = 97.3 um of spine above it.
 
 **Spine wires.** The buses that pass above the keep-out are those of the four slices whose pins
 lie east of it (the write, sequencer and completion pins of the third and fourth slice of each
@@ -669,7 +697,7 @@ beats (548 wires, once they are ORed into one beat east of the keep-out), two sw
 200, because the swap unit takes each slice's request on its own bus), the snoop broadcast (37)
 and the sequencer, completion, clock, scan and reset wires (about 380), about 1,900 wires. M4
 (48 nm pitch) and M6 (64 nm) give 36.5 tracks a um, 25.5 at 70%, so they need about 75 um of the
-98.6 um, which leaves about 24 um.
+97.3 um, which leaves about 22 um.
 
 **IR drop.** The requirement is 3% per rail at 1.25 times full-load power, shared as 0.75% in the
 slice and 2.25% in the top because the drops add. The slice's current runs a few um from the
@@ -706,8 +734,8 @@ hold                    SS and FF, 8 ps uncertainty                     ``signof
 period                  909 ps core, 2.0 ns fabric, 10 ns shift         sign-off limits
 cells                   52,000 a slice, 30,000 in the top, synthesized  ``signoff size``
                         netlists up to 1.5 times that
-SLVT                    at most 32% of cells at each level              ``check_vt.tcl``
-utilization, aspect     slice 53% and 1.2:1, top 1.6:1, 12 um channels  ``check_floorplan.tcl``
+SLVT                    at most 32% of cells at each level              ``scripts/check_vt.tcl``
+utilization, aspect     slice 53% and 1.2:1, top 1.6:1, 12 um channels  ``scripts/check_floorplan.tcl``
 IR drop                 0.6% slice, 1.8% top at full load               ``signoff ir``
 throughput              72 cycles a page, 8 cycles a line               ``workload``, ``worst2k``,
                                                                         slice ``lines``
