@@ -2,7 +2,13 @@ source flow/load.tcl
 
 # LEGALIZATION
 global_connect
-detailed_placement
+
+# The top's port registers crowd the 6 um strip along the south edge, so they may move further
+if {$level eq "rce_slice"} {
+  detailed_placement
+} else {
+  detailed_placement -max_displacement {200 100}
+}
 optimize_mirroring
 check_placement -verbose
 
