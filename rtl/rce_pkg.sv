@@ -143,6 +143,29 @@ package rce_pkg;
   localparam logic [OUTCOME_WIDTH-1:0] OUTCOME_ABORTED = 3'd3;
   localparam logic [OUTCOME_WIDTH-1:0] OUTCOME_CAS_FAILED = 3'd4;
 
+  // ROUND-ROBIN PICK
+  // Sized for the largest slice count; a unit with fewer slices widens its request with zeros
+  // and keeps the low bits of the result.
+  localparam int unsigned MAX_SLICES = 8;
+
+  function automatic logic [MAX_SLICES-1:0] lowest_set(input logic [MAX_SLICES-1:0] request);
+    return request & (~request + MAX_SLICES'(1));
+  endfunction
+
+  function automatic logic [MAX_SLICES-1:0] round_robin(
+    input logic [MAX_SLICES-1:0] request,
+    input logic [MAX_SLICES-1:0] above
+  );
+    logic [MAX_SLICES-1:0] masked;
+    masked = request & above;
+    return (masked != '0) ? lowest_set(masked) : lowest_set(request);
+  endfunction
+
+  // Positions above a one-hot grant
+  function automatic logic [MAX_SLICES-1:0] above_of(input logic [MAX_SLICES-1:0] grant);
+    return ~(grant | (grant - MAX_SLICES'(1)));
+  endfunction
+
   /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_on UNUSEDPARAM */
 

@@ -76,26 +76,6 @@ module rce_sequencer
     route_t                     route;
   } tag_t;
 
-  // Lowest set bit
-  function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] request);
-    return request & (~request + SLICES'(1));
-  endfunction
-
-  // Round-robin pick above the last grant
-  function automatic logic [SLICES-1:0] round_robin(
-    input logic [SLICES-1:0] request,
-    input logic [SLICES-1:0] above
-  );
-    logic [SLICES-1:0] masked;
-    masked = request & above;
-    return (masked != '0) ? lowest(masked) : lowest(request);
-  endfunction
-
-  // Positions above a one-hot grant
-  function automatic logic [SLICES-1:0] above_of(input logic [SLICES-1:0] grant);
-    return ~(grant | (grant - SLICES'(1)));
-  endfunction
-
   function automatic logic [SLICE_ID_WIDTH-1:0] index_of(input logic [SLICES-1:0] onehot);
     logic [SLICE_ID_WIDTH-1:0] index;
     index = '0;
@@ -253,7 +233,7 @@ module rce_sequencer
                   && !job_ready
                   && (assign_pipe == 2'b00)
                   && (assign_candidate != '0);
-  assign assign_slice = round_robin(assign_candidate, assign_above);
+  assign assign_slice = SLICES'(round_robin(MAX_SLICES'(assign_candidate), MAX_SLICES'(assign_above)));
   assign chosen_buf = state[2*index_of(assign_slice)] != BUFFER_FREE;
 
   always_comb begin
@@ -276,7 +256,7 @@ module rce_sequencer
       job_ready <= choose;
       assign_pipe <= {assign_pipe[0], choose};
       if (choose) begin
-        assign_above <= above_of(assign_slice);
+        assign_above <= SLICES'(above_of(MAX_SLICES'(assign_slice)));
       end
       sq_assign_valid <= assign_pipe[1] ? assign_target : '0;
       for (int s = 0; s < SLICES; s++) begin
@@ -372,7 +352,7 @@ module rce_sequencer
   end
 
   assign candidate = (slice_ready != '0) && !id_valid[next_id] && !drain;
-  assign request_slice = round_robin(slice_ready, request_above);
+  assign request_slice = SLICES'(round_robin(MAX_SLICES'(slice_ready), MAX_SLICES'(request_above)));
 
   always_comb begin
     request_cte = 1'b0;
@@ -414,7 +394,7 @@ module rce_sequencer
       slot[2] <= slot[1];
       if (candidate) begin
         next_id <= next_id + 1'b1;
-        request_above <= above_of(request_slice);
+        request_above <= SLICES'(above_of(MAX_SLICES'(request_slice)));
       end
     end
   end

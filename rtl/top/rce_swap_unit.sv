@@ -38,23 +38,6 @@ module rce_swap_unit
   input  logic [SLICES-1:0][ENTRY_WIDTH-1:0]      slice_free_entry
 );
 
-  function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] request);
-    return request & (~request + SLICES'(1));
-  endfunction
-
-  function automatic logic [SLICES-1:0] round_robin(
-    input logic [SLICES-1:0] request,
-    input logic [SLICES-1:0] above
-  );
-    logic [SLICES-1:0] masked;
-    masked = request & above;
-    return (masked != '0) ? lowest(masked) : lowest(request);
-  endfunction
-
-  function automatic logic [SLICES-1:0] above_of(input logic [SLICES-1:0] grant);
-    return ~(grant | (grant - SLICES'(1)));
-  endfunction
-
   // STICKY BITS
   logic [SLICES-1:0][ENTRIES-1:0]   aborted;
   logic [SLICES-1:0][ENTRIES-1:0]   issued;
@@ -129,7 +112,7 @@ module rce_swap_unit
     end
   end
 
-  assign pick = round_robin(eligible, above);
+  assign pick = SLICES'(round_robin(MAX_SLICES'(eligible), MAX_SLICES'(above)));
 
   always_comb begin
     pick_live = 1'b0;
@@ -183,7 +166,7 @@ module rce_swap_unit
     end else begin
       if (take) begin
         pending_valid <= 1'b1;
-        above <= above_of(pick);
+        above <= SLICES'(above_of(MAX_SLICES'(pick)));
       end else if (load || discard) begin
         pending_valid <= 1'b0;
       end

@@ -32,23 +32,6 @@ module rce_wo_arbiter
     logic [BEAT_BITS-1:0]           data;
   } beat_t;
 
-  function automatic logic [SLICES-1:0] lowest(input logic [SLICES-1:0] request);
-    return request & (~request + SLICES'(1));
-  endfunction
-
-  function automatic logic [SLICES-1:0] round_robin(
-    input logic [SLICES-1:0] request,
-    input logic [SLICES-1:0] above
-  );
-    logic [SLICES-1:0] masked;
-    masked = request & above;
-    return (masked != '0) ? lowest(masked) : lowest(request);
-  endfunction
-
-  function automatic logic [SLICES-1:0] above_of(input logic [SLICES-1:0] grant);
-    return ~(grant | (grant - SLICES'(1)));
-  endfunction
-
   // GRANT
   // A slice still shows the granted beat in the two cycles after the grant register, so it
   // is left out of those two arbitrations.
@@ -60,7 +43,7 @@ module rce_wo_arbiter
   logic                       accept;
 
   assign request = wo_valid & ~wo_grant & ~stale;
-  assign grant = (in_flight < CREDITS) ? round_robin(request, above) : '0;
+  assign grant = (in_flight < CREDITS) ? SLICES'(round_robin(MAX_SLICES'(request), MAX_SLICES'(above))) : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -72,7 +55,7 @@ module rce_wo_arbiter
       wo_grant <= grant;
       stale <= wo_grant;
       if (grant != '0) begin
-        above <= above_of(grant);
+        above <= SLICES'(above_of(MAX_SLICES'(grant)));
       end
       in_flight <= in_flight + 2'(grant != '0) - 2'(accept);
     end
