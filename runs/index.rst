@@ -25,3 +25,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    mutants-2, both, "lock, design, bench, mutants", PARTIAL (all passed), "engine 27 of 30, slice 29 of 30; page_cycles 67.7", First mutant runs
    worst2k, alterf_rce, "bench, seeds 1 to 10", all passed after the fix, "67.25 to 68.08 (was 70.67 to 72.33)", All-2 KB page rate
    model-1, protocol, make model, no error, "7.4 M and 9.9 M states, 6 min 11 s", 
+   mutants-3, alterf_rce, "lock, design, bench, mutants", PARTIAL (all passed), "27 of 30, 18 of 20 after the round-robin functions moved to the package; page_cycles 67.7", First mutant runs
