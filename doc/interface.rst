@@ -346,12 +346,15 @@ Slice rules
   free entry, and the entry compares every snoop from the cycle after the assignment reaches the
   slice edge register.
 - A grant (``wo_grant``, ``ts_grant``, ``sq_cpl_grant``) on the pin in cycle *g* takes what was on
-  the slice's pins in cycle *g* − 1. The top ignores the slice's pins in cycles *g* and *g* + 1,
-  and the slice shows its next beat or request, or valid low, from *g* + 2.
+  the slice's pins in cycle *g* − 1. Apart from the CAS payload (below), the top ignores the
+  slice's pins in cycles *g* and *g* + 1, and the slice shows its next beat or request, or valid low, from *g* + 2.
 - ``ts_grant`` names no entry. A grant in cycle *g* takes a request that was on the pins with the
   same entry in cycles *g* − 2 and *g* − 1, so a withdrawn request is never taken. Requests of an
   entry that the swap unit holds as pending, on the port, issued or aborted are ignored until
   that entry's ``ts_free``.
+- The swap unit reads ``ts_req_page``, ``ts_req_old`` and ``ts_req_new`` in the cycle of the
+  grant, *g*. The slice changes them only on the edge that raises ``ts_req_valid``, so they are
+  still those of the request taken, also when the request is withdrawn in cycle *g*.
 - After a grant or a withdrawal ``ts_req_valid`` stays low for at least two cycles. A request is
   withdrawn in the cycle after the ``ts_abort`` pulse that hits it. A grant that reaches the slice
   while it holds no request is ignored, and the entry's outcome then follows the answer.

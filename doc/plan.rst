@@ -171,9 +171,12 @@ loads in about 4 × 65 = 260 cycles (at least four slices share the port), then 
 read latency, then encodes in 256 to 520 cycles. Eight slices therefore keep the rate for a
 read latency of up to about 240 cycles even on all-2 KB pages.
 
-**Swap port.** Pages complete every 65 to 72 cycles and one CAS is outstanding at a time, so
-the CAS round trip must stay under about 60 cycles, which leaves room for the request and
-acknowledge registers. The bench's tag store answers in 8 to 40 cycles.
+**Swap port.** Pages complete every 65 to 72 cycles and one CAS is outstanding at a time. The
+swap unit needs four cycles from a request on the slice pins to its CAS on ``ts_req_``
+(registered copy, take, payload fetch, load) and two from an acknowledge on ``ts_ack_`` to the
+next CAS, so the CAS round trip must stay under about 59 cycles. The payload fetch costs one
+cycle of this budget, because the take keeps to one spine crossing a cycle (see *Snoop abort*).
+The bench's tag store answers in 8 to 40 cycles.
 
 **Measured.** Over seeds 1 to 10, with an L2 latency of 12 to 90 cycles and both ports always
 ready, the benches give the following.
@@ -216,6 +219,27 @@ Cycle Where              Step
 6     west pins          no CAS of the page on ``ts_req_``
 ===== ================== ==================================================================
 
+The swap unit sits at the west end of the spine, far from the request registers of the east
+slices, so it takes a request in two steps and no path crosses the spine twice in a cycle.
+
+- It registers each slice's ``ts_req_valid`` and ``ts_req_entry`` as they arrive.
+- In the next cycle it picks a slice round-robin from those registers and its own sticky bits,
+  and takes the request if that slice's pins still show the same entry. Each slice gives one
+  live bit from its own pins, which is ANDed with the pick. The take loads the pending valid,
+  slice, entry and mask, and the grant.
+- In the cycle after the take it loads the payload (``ts_req_page``, ``ts_req_old``,
+  ``ts_req_new``) through an AND-OR selected by a registered copy of the pick. The copy is
+  loaded from the pick alone, which comes from the unit's own registers, so it can also be
+  placed beside the slices with the select gates. The pending CAS can be loaded into the port
+  register from the following cycle.
+
+The payload fetch relies on one behaviour of the slice. The tracker loads its payload registers
+only on the edge that raises ``ts_req_valid`` (the end of its pick cycle, in which the pins are
+low), so a payload that was on the pins with the request in the take cycle is still there in the
+next cycle, whether the request is granted or withdrawn in between. A pending CAS whose entry is
+aborted is discarded also in its fetch cycle. The pending register only gains a cycle, so the
+judgement below and the six-cycle bound are as before.
+
 The swap unit alone decides the outcome. A CAS that is on ``ts_req_`` in cycle 5 or earlier has
 been issued, and the unit answers "issued". The slice then waits for the acknowledge, which may
 reach it before or after the answer. A pending CAS of an aborted entry is discarded in the cycle
@@ -247,8 +271,9 @@ numbers count from the client write on ``snp_`` in cycle 0.
 - ``model/murphi/pipeline.m`` takes one rule a core cycle. It holds every register of the table
   above, the tracker's entry flags, request state machine and release register, and the slice
   edge registers on the grant, answer, acknowledge and completion paths. In the swap unit it holds
-  the request copy registers, the ``aborted`` and ``issued`` bits, the owed answers, the pending,
-  port and outstanding registers and the round-robin pointer. Its size is two slices of two
+  the request copy registers, the ``aborted`` and ``issued`` bits, the owed answers, the pending
+  register with its payload fetch flag, the port and outstanding registers and the round-robin
+  pointer, and each slice's request payload pins. Its size is two slices of two
   entries, pages P and Q, three jobs and two client writes, and a page is abstract (busy, then
   written, kept unless aborted).
 - ``model/murphi/messages.m`` takes one message or step a rule. It covers assignment, read
@@ -274,13 +299,13 @@ request up to the swap, and may pass or fail any other CAS. The models check the
   page can complete from every state (messages, by Rumur's liveness check).
 
 Both runs of ``make model`` pass on 4 threads with ``cc -O2 -mcx16``. The whole target takes
-6 min 11 s with both compiles.
+6 min 25 s with both compiles.
 
 =============== ========= =========== ============================ ========
 Model           States    Rules fired Time                         Result
 =============== ========= =========== ============================ ========
-``messages.m``  7,429,168 30,765,231  142 s, with the liveness run no error
-``pipeline.m``  9,859,288 23,065,633  203 s                        no error
+``messages.m``  7,429,168 30,765,231  134 s, with the liveness run no error
+``pipeline.m``  9,860,853 21,923,331  228 s                        no error
 =============== ========= =========== ============================ ========
 
 The runs leave out the following.
@@ -301,8 +326,10 @@ The runs leave out the following.
   other collide in the swap unit, and a four-job run was not repeated on the protocol as built.
 
 Eleven rules as first written failed. Each is kept as a switch in its model, and setting the
-switch to false brings the trace back (``make model-variants``, thirteen runs in 3 min 22 s on
-4 threads).
+switch to false brings the trace back (``make model-variants``, twelve runs on 4 threads), with
+one exception. Since the swap unit fetches the payload in the cycle after the take, the pending
+CAS stays pending until the request has left the pins, so the pipeline model no longer finds the
+TOP_MASKS_TAKEN trace. The message model still finds it, and the rule stays.
 
 .. list-table::
    :header-rows: 1
@@ -430,9 +457,9 @@ top    return queue           4 beats after the read return port register, per-s
 top    write-out arbiter      round-robin grant, pipelined 512-bit merge tree in the spine, write
                               port register with skid, ``wo_done`` in grant order
 top    snoop broadcast        snoop port register, broadcast register with gated page bits
-top    swap unit              per entry ``aborted`` and ``issued`` bits, one pending CAS, one
-                              outstanding CAS, abort answers one entry a cycle, acknowledge
-                              return
+top    swap unit              per entry ``aborted`` and ``issued`` bits, one pending CAS (payload
+                              fetched in the cycle after the take), one outstanding CAS, abort
+                              answers one entry a cycle, acknowledge return
 top    completion arbiter     round-robin into the completion queue, PAGES_DONE and
                               PAGES_ABORTED
 top    control                AHB-Lite slave, registers, register handshake, job and completion

@@ -244,6 +244,8 @@ module rce_slice_tb;
   bit prior_request_valid = 0;
   logic [3:0] prior_request_entry;
   logic [167:0] request_payload;
+  bit payload_check = 0;
+  logic [163:0] payload_held;
 
   // SNOOPS
   typedef struct {
@@ -483,6 +485,10 @@ module rce_slice_tb;
       if (request_shown && !(ts_req_valid && {ts_req_entry, ts_req_page, ts_req_old, ts_req_new} == request_payload)
           && !entry_hit[request_payload[167:164]])
         fail($sformatf("CAS request of entry %0d withdrawn with no abort", request_payload[167:164]));
+      // The swap unit loads the payload in the cycle after its take, whether or not the
+      // request is still up, so it must hold in the cycle after any cycle with the request up.
+      if (payload_check && {ts_req_page, ts_req_old, ts_req_new} != payload_held)
+        fail("CAS payload changed in the cycle after a cycle with the request up");
 
       wo_grant <= 1'b0;
       beat_shown = wo_valid && wo_block == 0;
@@ -533,6 +539,8 @@ module rce_slice_tb;
         else if (taken[e] && cycle >= shown_until[e]) fail($sformatf("CAS request of entry %0d shown again after its grant", e));
       end
       ts_grant <= 1'b0;
+      payload_check = ts_req_valid;
+      payload_held = {ts_req_page, ts_req_old, ts_req_new};
       request_shown = ts_req_valid && ts_block == 0 && !taken[ts_req_entry] && !entry_hit[ts_req_entry];
       request_payload = {ts_req_entry, ts_req_page, ts_req_old, ts_req_new};
       // The swap unit takes only a request that the pins showed with one entry in two cycles running.

@@ -36,7 +36,6 @@ MODEL_VARIANTS := \
   messages:GRANT_PIN_TIMING:grant.taken.for.another.entry \
   messages:WAIT_ANSWER_AND_ACK:abort.unanswered,never.requested.its.CAS \
   pipeline:GRANT_PIN_TIMING:grant.taken.for.another.entry \
-  pipeline:TOP_MASKS_TAKEN:acknowledge.for.an.entry.that.has.decided \
   pipeline:CPL_MASKS_TAKEN:completion.record.queued.twice \
   pipeline:ANSWERS_SERIALIZED:two.hits.in.one.abort.mask \
   pipeline:ISSUED_AT_LOAD+ANSWER_CHECKS_PORT:reported.dropped.while.its.CAS.went.out,acknowledge.for.an.entry.that.has.decided \

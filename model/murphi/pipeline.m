@@ -72,6 +72,12 @@ type
     page: Page;
   end;
 
+  Payload: record
+    valid: boolean;
+    entry: EntryId;             -- ghost: the entry that it was loaded for
+    page: Page;
+  end;
+
   SliceState: record
     edge_snoop: boolean;        -- slice snoop input register
     edge_assign: PageRef;
@@ -83,6 +89,7 @@ type
     abort_out: Mask;            -- ts_abort output register
     request: RequestState;
     req: EntryRef;              -- ts_req_valid, ts_req_entry
+    payload: Payload;           -- ts_req_page, kept up to one cycle after ts_req_valid falls
     picked: EntryRef;           -- ts_req_entry while the request is picked or held
     release: EntryRef;          -- tracker release register
     cpl: EntryRef;              -- sq_cpl_valid and the entry behind it
@@ -119,6 +126,7 @@ var
   slice: array [SliceId] of SliceState;
   top: array [SliceId] of TopSlice;
   pending: Cas;
+  fetch: boolean;               -- pending payload is fetched from the pins this cycle
   port: Cas;                    -- ts_req_valid port register
   outstanding: Cas;
   ack_in: boolean;              -- ts_ack port register
@@ -169,6 +177,13 @@ begin
   undefine c.slice;
   undefine c.entry;
   undefine c.page;
+end;
+
+procedure ClearPayload(var p: Payload);
+begin
+  p.valid := false;
+  undefine p.entry;
+  undefine p.page;
 end;
 
 procedure ClearMask(var m: Mask);
@@ -361,6 +376,11 @@ begin
   endif;
 
   -- swap request
+  -- The RTL keeps the payload until the next request is loaded. The model forgets it from the
+  -- second cycle after the request falls, so a fetch any later is caught.
+  if !o.req.valid then
+    ClearPayload(n.payload);
+  endif;
   switch o.request
   case R_IDLE:
     found := false;
@@ -376,6 +396,9 @@ begin
         else
           n.request := R_HELD;
           n.req := n.picked;
+          n.payload.valid := true;
+          n.payload.entry := i;
+          n.payload.page := o.tracker[i].page;
         endif;
       endif;
     endfor;
@@ -386,6 +409,9 @@ begin
     else
       n.request := R_HELD;
       n.req := o.picked;
+      n.payload.valid := true;
+      n.payload.entry := o.picked.entry;
+      n.payload.page := o.tracker[o.picked.entry].page;
     endif;
   case R_HELD:
     if o.edge_grant.valid | o.tracker[o.picked.entry].aborting then
@@ -458,6 +484,7 @@ begin
     ClearMask(slice[s].abort_out);
     slice[s].request := R_IDLE;
     ClearRef(slice[s].req);
+    ClearPayload(slice[s].payload);
     ClearRef(slice[s].picked);
     ClearRef(slice[s].release);
     ClearRef(slice[s].cpl);
@@ -476,6 +503,7 @@ begin
     top[s].cpl_grant := false;
   endfor;
   ClearCas(pending);
+  fetch := false;
   ClearCas(port);
   ClearCas(outstanding);
   ack_in := false;
@@ -565,6 +593,7 @@ var
   old_slice: array [SliceId] of SliceState;
   old_top: array [SliceId] of TopSlice;
   old_pending: Cas;
+  old_fetch: boolean;
   old_port: Cas;
   old_outstanding: Cas;
   old_broadcast: boolean;
@@ -590,6 +619,7 @@ begin
   old_slice := slice;
   old_top := top;
   old_pending := pending;
+  old_fetch := fetch;
   old_port := port;
   old_outstanding := outstanding;
   old_broadcast := broadcast;
@@ -719,6 +749,25 @@ begin
   endif;
   free_slot := !old_outstanding.valid | old_ack_in;
 
+  -- payload from the pins of the slice taken in the cycle before
+  fetch := false;
+  if old_fetch then
+    s := old_pending.slice;
+    e := old_pending.entry;
+    if GRANT_PIN_TIMING then
+      if !old_slice[s].payload.valid then
+        error "payload fetched after it left the pins";
+      endif;
+      if old_slice[s].payload.entry != e then
+        error "payload of another entry fetched";
+      endif;
+      pending.page := old_slice[s].payload.page;
+    else
+      -- the first reading took the payload from its registered copy
+      pending.page := old_slice[s].tracker[e].page;
+    endif;
+  endif;
+
   -- pending register into the port register
   ClearCas(port);
   if old_pending.valid then
@@ -729,7 +778,7 @@ begin
         error "stale aborted bit discarded a CAS";
       endif;
       ClearCas(pending);
-    elsif free_slot & !old_top[s].abort[e] then
+    elsif !old_fetch & free_slot & !old_top[s].abort[e] then
       port := old_pending;
       outstanding := old_pending;
       ClearCas(pending);
@@ -746,7 +795,8 @@ begin
     top[old_port.slice].issued[old_port.entry] := true;
   endif;
 
-  -- request take: registered valid and entry, taken only if the pins still show that entry
+  -- request take: registered valid and entry, taken only if the pins still show that entry,
+  -- with the payload fetched in the next cycle
   for i: SliceId do
     ClearRef(top[i].grant);
     top[i].seen := old_slice[i].req;
@@ -772,7 +822,7 @@ begin
       pending.valid := true;
       pending.slice := pick;
       pending.entry := e;
-      pending.page := old_slice[pick].tracker[e].page;
+      fetch := true;
       top[pick].grant.valid := true;
       top[pick].grant.entry := e;
       swap_next := (pick + 1) % SLICES;

@@ -56,8 +56,8 @@ module rce_swap_unit
   end
 
   // REQUEST REGISTERS
-  // Valid and entry are registered first, and the payload is taken from the pins one cycle
-  // later, only if the same entry is still there.
+  // Valid and entry are registered first. A request is taken one cycle later, only if the same
+  // entry is still on the pins, and its payload a cycle after that.
   logic [SLICES-1:0]                    seen_valid;
   logic [SLICES-1:0][ENTRY_WIDTH-1:0]   seen_entry;
 
@@ -75,6 +75,7 @@ module rce_swap_unit
 
   // PENDING REGISTER
   logic                             pending_valid;
+  logic                             pending_fetch;      // payload still on the slice pins
   logic [SLICES-1:0]                pending_slice;
   logic [ENTRY_WIDTH-1:0]           pending_entry;
   logic [ENTRIES-1:0]               pending_mask;
@@ -91,17 +92,16 @@ module rce_swap_unit
   logic [ENTRY_WIDTH-1:0]           outstanding_entry;
 
   // TAKE
-  // Requests of an entry that is pending, issued or aborted are stale copies on the pins.
+  // Requests of an entry that is pending, issued or aborted are stale copies on the pins. The
+  // pick comes from registers only and each slice's pins add one live bit, so the take crosses
+  // the spine once.
   logic [SLICES-1:0]                held;
   logic [SLICES-1:0]                eligible;
+  logic [SLICES-1:0]                live;
   logic [SLICES-1:0]                above;
   logic [SLICES-1:0]                pick;
-  logic                             pick_live;
   logic                             take;
   logic [ENTRY_WIDTH-1:0]           take_entry;
-  logic [PAGE_WIDTH-1:0]            take_page;
-  logic [CTE_WIDTH-1:0]             take_old;
-  logic [CTE_WIDTH-1:0]             take_new;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
@@ -109,33 +109,54 @@ module rce_swap_unit
                 || aborted[s][seen_entry[s]]
                 || (pending_valid && pending_slice[s] && (pending_entry == seen_entry[s]));
       eligible[s] = seen_valid[s] && !held[s];
+      live[s] = slice_req_valid[s] && (slice_req_entry[s] == seen_entry[s]);
     end
   end
 
   assign pick = SLICES'(round_robin(MAX_SLICES'(eligible), MAX_SLICES'(above)));
+  assign take = !pending_valid && ((pick & live) != '0);
 
   always_comb begin
-    pick_live = 1'b0;
     take_entry = '0;
-    take_page = '0;
-    take_old = '0;
-    take_new = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (pick[s]) begin
-        pick_live = pick_live | (slice_req_valid[s] && (slice_req_entry[s] == seen_entry[s]));
         take_entry = take_entry | seen_entry[s];
-        take_page = take_page | slice_req_page[s];
-        take_old = take_old | slice_req_old[s];
-        take_new = take_new | slice_req_new[s];
       end
     end
   end
 
-  assign take = !pending_valid && pick_live;
+  // PAYLOAD FETCH
+  // The select is a copy of the pick, registered apart from the pending slice so that its input
+  // has no path from the pins and it can also sit beside the slices with the select gates. A
+  // slice changes its payload only on the edge that raises its request, so the pins hold it in
+  // the cycle after the take even if the request is withdrawn there.
+  logic [SLICES-1:0]                fetch_slice;
+  logic [PAGE_WIDTH-1:0]            fetch_page;
+  logic [CTE_WIDTH-1:0]             fetch_old;
+  logic [CTE_WIDTH-1:0]             fetch_new;
+
+  always_ff @(posedge clk) begin
+    if (!pending_valid) begin
+      fetch_slice <= pick;
+    end
+  end
+
+  always_comb begin
+    fetch_page = '0;
+    fetch_old = '0;
+    fetch_new = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (fetch_slice[s]) begin
+        fetch_page = fetch_page | slice_req_page[s];
+        fetch_old = fetch_old | slice_req_old[s];
+        fetch_new = fetch_new | slice_req_new[s];
+      end
+    end
+  end
 
   // LOAD
-  // A pending CAS whose entry is aborted is discarded; one whose abort is in the abort
-  // register this cycle waits, and is discarded in the next cycle.
+  // A pending CAS whose entry is aborted is discarded, also while its payload is fetched. One
+  // whose abort is in the abort register this cycle waits, and is discarded in the next cycle.
   logic                             pending_aborted;
   logic                             pending_blocked;
   logic                             free_slot;
@@ -157,13 +178,16 @@ module rce_swap_unit
 
   assign free_slot = !outstanding || ack_in;
   assign discard = pending_valid && pending_aborted;
-  assign load = pending_valid && !pending_aborted && !pending_blocked && free_slot && !drain;
+  assign load = pending_valid && !pending_fetch && !pending_aborted && !pending_blocked
+                && free_slot && !drain;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
+      pending_fetch <= 1'b0;
       above <= '0;
     end else begin
+      pending_fetch <= take;
       if (take) begin
         pending_valid <= 1'b1;
         above <= SLICES'(above_of(MAX_SLICES'(pick)));
@@ -178,9 +202,14 @@ module rce_swap_unit
       pending_slice <= pick;
       pending_entry <= take_entry;
       pending_mask <= ENTRIES'(1) << take_entry;
-      pending_page <= take_page;
-      pending_old <= take_old;
-      pending_new <= take_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_fetch) begin
+      pending_page <= fetch_page;
+      pending_old <= fetch_old;
+      pending_new <= fetch_new;
     end
   end
 

@@ -27,6 +27,10 @@ The rules that the models depend on:
 - `ts_grant` is one bit. The swap unit registers each slice's request valid and entry, and takes
   the request one cycle later only if the pins still show the same entry. The grant reaches the
   pins in the next cycle (it takes what the pins showed the cycle before).
+- The swap unit loads the payload from the pins in the cycle after the take, and the pending CAS
+  can go to the port from the cycle after that. The tracker changes its payload only on the edge
+  that raises `ts_req_valid`, so the payload is still on the pins in the fetch cycle even when
+  the request was withdrawn at the end of the take cycle.
 - The tracker picks an entry in one cycle and raises `ts_req_valid` in the next, so the pins stay
   low for at least two cycles after a grant or a withdrawal. A grant that arrives while the
   tracker is not holding a request is ignored, and the outcome then follows the answer.
@@ -55,12 +59,13 @@ The rules that the models depend on:
 table above, the tracker entry flags (aborting, answer wait, answer issued, CAS started,
 acknowledged, outcome picked, written), the request state machine, the release register, the
 completion and free registers, and the slice edge registers on the grant, answer, acknowledge
-and completion paths. In the swap unit it holds the request copy registers, the sticky
-`aborted` and `issued` bits, the owed answers, the pending, port and outstanding registers,
-the acknowledge port register and the round-robin pointer. The tag controller fails a CAS of a
-page written from five cycles before its request up to the cycle in which the swap takes effect
-(C3), and may pass or fail any other CAS. It acknowledges one cycle after the CAS at the
-earliest.
+and completion paths. It keeps the slice's payload pins through the first cycle after the
+request falls and forgets them from the second, earlier than the RTL does. In the swap unit it
+holds the request copy registers, the sticky `aborted` and `issued` bits, the owed answers, the
+pending register with its fetch flag, the port and outstanding registers, the acknowledge port
+register and the round-robin pointer. The tag controller fails a CAS of a page written from five
+cycles before its request up to the cycle in which the swap takes effect (C3), and may pass or
+fail any other CAS. It acknowledges one cycle after the CAS at the earliest.
 
 `messages.m` runs one message or one step per rule. It covers job assignment, read requests and
 in-order returns through the return queue (including an abort in mid-load with returns
@@ -82,7 +87,8 @@ Both models check:
 
 - ownership: an entry is released once and never with an abort unanswered or its CAS still in the
   swap unit; a completion record is queued once; a buffer gets only its own page's returns; a
-  grant is taken for the entry that the swap unit took.
+  grant is taken for the entry that the swap unit took. In the pipeline, the payload fetched in
+  the cycle after a take is still on the pins and belongs to the entry taken.
 - data: no CAS succeeds for a page written after its reads started unless the swap took effect
   first; an outcome 3 page never had its CAS on the port; no write of a page follows its
   completion; the compare never sees a stale snoop.
@@ -112,19 +118,22 @@ Runs on 4 threads, compiled with `cc -O2 -mcx16`, `make -f model/murphi/model.mk
 
 | Model | States | Rules fired | Time | Result |
 |---|---|---|---|---|
-| `messages.m` | 7,429,168 | 30,765,231 | 142 s (liveness included) | no error |
-| `pipeline.m` | 9,859,288 | 23,065,633 | 203 s | no error |
+| `messages.m` | 7,429,168 | 30,765,231 | 134 s (liveness included) | no error |
+| `pipeline.m` | 9,860,853 | 21,923,331 | 228 s | no error |
 
-`make model` takes 6 min 11 s with both compiles. A run of `pipeline.m` alone took 243 s.
-`make model-variants` takes 3 min 22 s for all thirteen on 4 threads. With several threads a
-variant can stop at another trace of the same fault first, so `model.mk` names both errors.
+`make model` takes 6 min 25 s with both compiles. Before the payload fetch was modelled,
+`pipeline.m` had 9,859,288 states.
+`make model-variants` took 3 min 22 s for all thirteen on 4 threads. Since the payload fetch,
+the pipeline's `TOP_MASKS_TAKEN` run gives no counterexample (finding 2), and the other twelve
+still stop at the errors named. With several threads a variant can stop at another trace of the
+same fault first, so `model.mk` names both errors.
 
 Variant runs (one switch, or the pair in finding 5, set to false), 1 thread each:
 
 | Model | Switch | States | Time | Error |
 |---|---|---|---|---|
 | `pipeline.m` | `GRANT_PIN_TIMING` | 51,900 | 3 s | grant taken for another entry |
-| `pipeline.m` | `TOP_MASKS_TAKEN` | 1,723,987 | 113 s | acknowledge for an entry that has decided |
+| `pipeline.m` | `TOP_MASKS_TAKEN` | 9,860,853 | 209 s (4 threads) | none since the payload fetch (before it: 1,723,987 states, acknowledge for an entry that has decided) |
 | `pipeline.m` | `CPL_MASKS_TAKEN` | 287,010 | 19 s | completion record queued twice |
 | `pipeline.m` | `ANSWERS_SERIALIZED` | 16,405 | 1 s | two hits in one abort mask |
 | `pipeline.m` | `ISSUED_AT_LOAD`, `ANSWER_CHECKS_PORT` | 312,311 | 18 s | page reported dropped while its CAS went out (on 4 threads: acknowledge for an entry that has decided) |
@@ -168,6 +177,11 @@ moved to the port register, and a second CAS of the entry follows. Its acknowled
 entry that has already decided.
 
 As built: requests of an entry that is pending, issued or aborted are ignored until `ts_free`.
+Since the swap unit fetches the payload in the cycle after the take, the CAS stays in the
+pending register until the pins have dropped the request, and the pipeline model finds this
+trace no more (with the switch off it reaches the same 9,860,853 states). The message model,
+which does not count cycles, still finds it. We keep the rule so that the protocol does not
+rest on that latency.
 
 ### 3. A completion record taken twice (`CPL_MASKS_TAKEN`)
 
