@@ -12,7 +12,7 @@ STAMP := scripts/stamp.sh
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
-.PHONY: ci-function ci-flow ci-early all synth-slice place-slice synth-top place-top vectors signoff ci check-slice check-top \
+.PHONY: flat-timing flat-fail scan-shift reset-x sim-fail bumps ci-function ci-function-slice ci-function-top ci-flow ci-early all synth-slice place-slice cts-slice route-slice synth-top place-top route-top vectors signoff ci check-slice check-top \
         flow-slice check-fail clean FORCE
 all: place-slice place-top
 
@@ -70,19 +70,46 @@ $(eval $(call stage,$(SLICE),scan,$(SLICE)/pdn.odb,flow/scan.tcl,$(SLICE_SDC)))
 $(eval $(call stage,$(SLICE),global,$(SLICE)/scan.odb,flow/global.tcl,$(SLICE_SDC)))
 $(eval $(call stage,$(SLICE),placed,$(SLICE)/global.odb,flow/detail.tcl,$(SLICE_SDC)))
 
-place-slice: $(SLICE)/placed.odb $(SLICE)/placed.png
+$(eval $(call stage,$(SLICE),tree,$(SLICE)/placed.odb,flow/tree.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),cts,$(SLICE)/tree.odb,flow/cts.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),groute,$(SLICE)/cts.odb,flow/groute.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),routed,$(SLICE)/groute.odb,flow/route.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),final,$(SLICE)/routed.odb,flow/final.tcl,$(SLICE_SDC)))
 
-# Views of the placed slice for the top: an abstract and one timing model a corner, each
-# written in a session with that corner alone. They stand in for the routed slice's views.
-$(SLICE)/views.sum: $(SLICE)/placed.odb FORCE
-	@$(STAMP) $@ $(SLICE)/placed.odb flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC)
+place-slice: $(SLICE)/placed.odb $(SLICE)/placed.png
+cts-slice: $(SLICE)/cts.odb
+route-slice: $(SLICE)/final.odb $(SLICE)/final.gds
+
+# Views of the slice for the top: an abstract and one timing model a corner, each written in
+# a session with that corner alone. SLICE_VIEWS names the stage that they come from; before
+# the slice is routed, its built clock tree gives the top the slice's insertion delay.
+SLICE_VIEWS ?= final
+SLICE_VIEW_DB := $(SLICE)/$(SLICE_VIEWS).odb
+$(SLICE)/views.sum: $(SLICE_VIEW_DB) FORCE
+	@$(STAMP) $@ $(SLICE_VIEW_DB) flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC)
 
 $(SLICE)/abstract/rce_slice.lef: $(SLICE)/views.sum
 	@echo "stage views of rce_slice"
-	@for corner in ss ff; do \
-	  CORNERS=$$corner LEVEL=rce_slice BUILD=$(SLICE) INPUT=$(SLICE)/placed.odb DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	@for corner in ss tt ff; do \
+	  CORNERS=$$corner LEVEL=rce_slice BUILD=$(SLICE) INPUT=$(SLICE_VIEW_DB) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	    $(OPENROAD) flow/views.tcl >$(SLICE)/logs/views_$$corner.log 2>&1 || { tail -n 30 $(SLICE)/logs/views_$$corner.log; exit 1; }; \
 	done
+
+# GDS: the routed DEF streamed with the kit's cell layouts. The SRAM views ship no layout,
+# so their cells stay empty; a slice's layout comes from its own stream.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+%/final.gds: %/final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $*/klayout.lyt --reference-dir $* \
+	  --lef-files $(KIT_LEFS) $(wildcard $*/blocks/*.lef)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(notdir $*) -rd in_def=$*/final.def \
+	  -rd in_files="$(KIT_GDS) $(wildcard $*/blocks/*.gds)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$*/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py >$*/logs/gds.log 2>&1 \
+	  || { tail -n 20 $*/logs/gds.log; rm -f $@; exit 1; }
 
 %/placed.png: %/placed.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen INPUT=$< PICTURE=$@ openroad -no_init -no_splash -exit flow/picture.tcl >$*/logs/picture.log 2>&1
@@ -105,12 +132,19 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	cp $(call ORFS_RESULTS,$(TOP),alterf_rce)/1_2_yosys.v $@
 	cp $(TOP)/orfs/reports/asap7/alterf_rce/base/synth_stat.txt $(TOP)/synth_stat.txt
 
-# The placed slice's views stand in for the block
+# The slice's views stand in for the block; its layout joins the top's stream
 $(TOP)/blocks/rce_slice.lef: $(SLICE)/abstract/rce_slice.lef
 	mkdir -p $(TOP)/blocks
-	cp $(SLICE)/abstract/rce_slice.lef $(SLICE)/abstract/rce_slice_ss.lib $(SLICE)/abstract/rce_slice_ff.lib $(TOP)/blocks/
+	cp $(SLICE)/abstract/rce_slice.lef $(SLICE)/abstract/rce_slice_ss.lib $(SLICE)/abstract/rce_slice_ff.lib \
+	  $(SLICE)/abstract/rce_slice_tt.lib $(TOP)/blocks/
 
-TOP_BLOCKS := $(TOP)/blocks/rce_slice.lef
+$(TOP)/blocks/rce_slice_ss.lib $(TOP)/blocks/rce_slice_ff.lib: $(TOP)/blocks/rce_slice.lef
+
+$(TOP)/blocks/rce_slice.gds: $(SLICE)/final.gds
+	mkdir -p $(TOP)/blocks
+	cp $< $@
+
+TOP_BLOCKS := $(TOP)/blocks/rce_slice.lef $(TOP)/blocks/rce_slice_ss.lib $(TOP)/blocks/rce_slice_ff.lib
 
 $(eval $(call stage,$(TOP),floorplan,$(TOP)/synth.v,flow/alterf_rce/floorplan.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),macros_pins,$(TOP)/floorplan.odb,flow/alterf_rce/macros_pins.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
@@ -119,7 +153,19 @@ $(eval $(call stage,$(TOP),scan,$(TOP)/pdn.odb,flow/scan.tcl,$(TOP_SDC) $(TOP_BL
 $(eval $(call stage,$(TOP),global,$(TOP)/scan.odb,flow/global.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),placed,$(TOP)/global.odb,flow/detail.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 
+$(eval $(call stage,$(TOP),tree,$(TOP)/placed.odb,flow/tree.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),cts,$(TOP)/tree.odb,flow/cts.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),groute,$(TOP)/cts.odb,flow/groute.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),routed,$(TOP)/groute.odb,flow/route.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),final,$(TOP)/routed.odb,flow/final.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+
 place-top: $(TOP)/placed.odb $(TOP)/placed.png
+route-top: $(TOP)/final.odb $(TOP)/final.gds
+$(TOP)/final.gds: $(TOP)/blocks/rce_slice.gds
+
+# The bump sources for the top's IR analysis, read off its M9 straps
+bumps: $(TOP)/pdn.odb
+	INPUT=$(TOP)/pdn.odb OUTPUT=signoff/alterf_rce.bumps.toml $(OPENROAD) scripts/bumps.tcl
 
 # ---------------------------------------------------------------------------
 # CHECKS
@@ -167,6 +213,46 @@ check-fail: $(SLICE)/global.odb $(SLICE)/placed.odb
 	  env CHECK_DESIGN=tests/cases/flow/vt_heavy.v CHECK_TOP=vt_heavy $(OPENROAD) scripts/check_vt.tcl
 
 # ---------------------------------------------------------------------------
+# SIMULATIONS OF OUR OWN
+# A scan shift through every chain of the final netlists, and a four-state simulation of each
+# level's RTL in which no control output is unknown after reset; each must fail on its bad input
+SIM_CASES := build/gatesim/cases
+
+scan-shift: $(SLICE)/final.odb $(TOP)/final.odb
+	scripts/scan_shift.sh rce_slice $(SLICE)/final.v
+	scripts/scan_shift.sh alterf_rce $(TOP)/final.v $(SLICE)/final.v
+
+reset-x:
+	scripts/reset_x.sh rce_slice
+	scripts/reset_x.sh alterf_rce
+
+sim-fail: $(SLICE)/final.odb
+	mkdir -p $(SIM_CASES)
+	tclsh tests/cases/sim/scan_si_moved.tcl $(SLICE)/final.v $(SIM_CASES)/slice_si_moved.v
+	scripts/expect_fail.sh "chains: 1 of [0-9]* scan flops on no chain" $(SIM_CASES)/scan_si_moved.log \
+	  scripts/scan_shift.sh rce_slice $(SIM_CASES)/slice_si_moved.v
+	scripts/expect_fail.sh "sq_cpl_valid unknown" $(SIM_CASES)/reset_x_cpl_valid.log \
+	  scripts/reset_x.sh rce_slice tests/cases/sim/reset_x_cpl_valid.patch
+
+# Flat timing: both levels' final netlists and parasitics in one session, each corner and mode
+FLAT := build/flat
+flat_timing = PLATFORM_DIR=$(PLATFORM_DIR) TOP_BUILD=$(TOP) SLICE_BUILD=$(SLICE) CORNER=$(1) MODE=$(2) \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/flat_timing.tcl
+
+flat-timing: $(SLICE)/final.odb $(TOP)/final.odb
+	mkdir -p $(FLAT)
+	status=0; for corner in ss ff; do for mode in func shift; do \
+	  $(call flat_timing,$$corner,$$mode) >$(FLAT)/$$corner.$$mode.log 2>&1 || status=1; \
+	  grep "flat_timing:" $(FLAT)/$$corner.$$mode.log; \
+	done; done; exit $$status
+
+# It must fail on a clock that the layout cannot meet
+flat-fail: $(SLICE)/final.odb $(TOP)/final.odb
+	mkdir -p $(FLAT)
+	sed 's/-period 909/-period 300/' constraints/alterf_rce.func.sdc >$(FLAT)/tight.sdc
+	scripts/expect_fail.sh "flat_timing: FAIL" $(FLAT)/tight.log env SDC=$(FLAT)/tight.sdc $(call flat_timing,ss,func)
+
+# ---------------------------------------------------------------------------
 # MODELS AND VECTORS
 include model/murphi/model.mk
 
@@ -175,20 +261,40 @@ vectors:
 
 # ---------------------------------------------------------------------------
 # SIGN-OFF AND CI
-signoff: check-slice check-top
-	signoff run signoff/rce_slice.toml
-	signoff run signoff/alterf_rce.toml
+# Every level from its routed layout to the sign-off command, then the project's own checks.
+# Each step runs whatever failed before it; the target fails if any step failed.
+SIGNOFF_STEPS := check-slice check-top scan-shift reset-x sim-fail flat-timing flat-fail power power-fail
+
+signoff: route-slice route-top
+	status=0; \
+	signoff run signoff/rce_slice.toml || status=1; \
+	signoff run signoff/alterf_rce.toml || status=1; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	exit $$status
 
 # CI: sign-off's function checks at both levels, the slice through placement with its checks,
 # and the early constraint checks on the placed slice and on the top's netlist
 SIGNOFF_CI := build/signoff/ci
 
-ci: ci-function ci-flow ci-early
-
-ci-function:
+# The function checks of the two levels and the slice flow run side by side
+ci:
+	mkdir -p $(dir $(SIGNOFF_CI))
 	signoff lock
-	signoff run signoff/rce_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rce_slice
-	signoff run signoff/alterf_rce.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/alterf_rce
+	$(MAKE) --no-print-directory -j4 ci-function-slice ci-function-top ci-flow ci-early
+
+ci-function: ci-function-slice ci-function-top
+
+ci-function-slice:
+	mkdir -p $(dir $(SIGNOFF_CI))
+	signoff run signoff/rce_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rce_slice \
+	  >$(SIGNOFF_CI)-rce_slice.log 2>&1 || { tail -n 40 $(SIGNOFF_CI)-rce_slice.log; exit 1; }
+	tail -n 25 $(SIGNOFF_CI)-rce_slice.log
+
+ci-function-top:
+	mkdir -p $(dir $(SIGNOFF_CI))
+	signoff run signoff/alterf_rce.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/alterf_rce \
+	  >$(SIGNOFF_CI)-alterf_rce.log 2>&1 || { tail -n 40 $(SIGNOFF_CI)-alterf_rce.log; exit 1; }
+	tail -n 25 $(SIGNOFF_CI)-alterf_rce.log
 
 ci-flow: flow-slice check-slice check-fail
 

@@ -26,8 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
 
-# Every port is registered at the slice edge, so the top keeps 650 ps of the cycle
-set_input_delay {*}$outside -max 650 $inputs
+# Every port is registered at the slice edge. The top keeps 650 ps of the cycle for outputs and
+# 600 ps for inputs, because an input valid enables its register's clock gate, whose check
+# falls at the gate's clock, about 170 ps ahead of the flops.
+set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 650 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

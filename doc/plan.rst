@@ -593,7 +593,12 @@ is 657.612 x 410.940 um (270,200 um²).
   (y 6 to 134.25), the spine (y 134.25 to 279.69, 145.4 um), the upper row (y 279.69 to 407.94)
   and a 3 um margin. The slices of each row start at x = 3, 168.9, 334.8 and 500.7.
 - The south port buses reach the spine on M7 over the lower row, the only layer that the top has
-  over a slice. AHB-Lite and scan pins sit on the north edge, with their registers at the head of
+  over a slice. Their pins take every other M7 slot, so that they spread over the two middle
+  slices (about 310 um) rather than crowd the M7 tracks over half that width.
+- The channels carry wires only, under placement blockages, because a cell there has no
+  horizontal layer to reach the spine over the slices. A band 6 um wide around the keep-out
+  and the 12.1 um gap under it are placement blockages too, so the buses that bend around the
+  keep-out find M2 to M6 free of local wiring. AHB-Lite and scan pins sit on the north edge, with their registers at the head of
   the upper row's middle channel. Snoop and swap pins sit on the west edge at the spine.
 - The top's units sit in the spine: snoop and swap at the west end, and the sequencer, clock
   root, per-slice gates and merge root at the centre (328.8, 207.0).
@@ -621,6 +626,13 @@ middle of its pin edge, 156 to 322 um of route from the gates. The top's tree is
 against the slice's insertion delay from its Liberty view and checked by flat timing of both
 levels. The fabric tree is local to the AHB slave and the queue ends at the north of the spine
 centre.
+
+Inside the slice the tree is built of LVT buffers, and the clock gates that synthesis maps to RVT
+are swapped to their LVT twins first, so that gated and free branches keep their balance from SS
+to FF. Each SRAM's clock joins the net of its tree that switches about 100 ps before the mean
+flop, which gives the SRAM inputs the 50 ps of hold that their views ask without delay buffers.
+After the tree each scan chain is laid again leaf by leaf, so that only the steps between leaf
+nets need hold buffers. The runs are in *Slice clock tree and hold*.
 
 An enable is set two cycles before a page is assigned and cleared only when the slice is not
 busy, nothing was assigned to it in the last 8 cycles and none of its buffers is in use.
@@ -686,7 +698,7 @@ at the pin. The external delays are set against the mean clock arrival at the sl
 ===== ========================================== ========= ========= ========== ==========
 Mode  Ports                                      Input max Input min Output max Output min
 ===== ========================================== ========= ========= ========== ==========
-func  every input but ``clk`` and ``scan_en``,   650 ps    0         650 ps     0
+func  every input but ``clk`` and ``scan_en``,   600 ps    0         650 ps     0
       every output
 shift the same                                   4,000 ps  0         4,000 ps   0
 ===== ========================================== ========= ========= ========== ==========
@@ -698,8 +710,11 @@ At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
   registers around the mean arrival (30 ps), about 105 ps with the derate.
 - An output path is the scan flop's clock-to-output (about 70 ps), the output buffer and its wire
   to the pin (about 35 ps) and the same 30 ps spread, about 140 ps with the derate.
-- The slice keeps 909 − 27 − 650 = 232 ps on each side, about 1.6 times its need, so hold
-  buffers at its inputs and placement spread do not eat into the top's share.
+- The slice keeps 909 − 27 − 650 = 232 ps for an output, about 1.6 times its need, and
+  909 − 27 − 600 = 282 ps for an input. An input valid enables the clock gate of its edge
+  register (``rr_valid`` gates the 512-bit staging register), and the gate's setup check falls
+  at the gate's own clock, about 170 ps ahead of the flops. With 650 ps at the inputs that path
+  missed by 17.7 ps at global route (*Slice clock tree and hold*).
 - The top gets 650 ps, about 72% of the period, for its register's clock-to-output, the spine
   wire with repeaters and setup. The longest such wire runs from the ``ts_`` pins of the east
   slices (x about 540 um) to the swap unit at the west end of the spine, about 600 um.

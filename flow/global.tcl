@@ -4,11 +4,12 @@ source flow/load.tcl
 # Starts from the placement that ordered the chains, now driven by timing in the slice. At the
 # top the timing-driven pass did not finish its first virtual repair in 15 minutes, and the
 # routability pass cannot help: its overflow lies over the slices, where the top has only M7.
-# The top is placed for wire length and repaired afterwards.
+# The top is placed for wire length and repaired afterwards. Its cells fill a tenth of the
+# spine, so a low density spreads them and leaves tracks for the buses.
 if {$level eq "rce_slice"} {
   global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
 } else {
-  global_placement -skip_initial_place -density 0.60
+  global_placement -skip_initial_place -density 0.40
 }
 
 # REPAIR

@@ -60,10 +60,23 @@ if {[file extension $::env(INPUT)] eq ".v"} {
   read_db $::env(INPUT)
 }
 
+# ROUTING LAYERS
+# The slice routes on M2 to M6, the top on M2 to M7; clocks stay on M4 and above. A netlist
+# has no tracks yet: its floorplan stage sets them.
+set top_layer [expr {$level eq "rce_slice" ? "M6" : "M7"}]
+if {[file extension $::env(INPUT)] ne ".v"} {
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+}
+
+# Port budgets follow the built tree in every stage after the tree's own
+set ::clock_tree_built [expr {[file rootname [file tail $::env(INPUT)]] in {tree cts groute routed final}}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.$mode.sdc"}]
 read_sdc $sdc
 source $platform/setRC.tcl
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # REPAIR CELLS
 # Synthesis must not pick scan flops, but repair may size the ones that the scan stage placed

@@ -70,6 +70,38 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates moved to scan_en"
 
+# A net left with no load loses its drivers, and their inputs after them, so that no tie-off
+# of an old scan output stays behind under the port's name
+proc remove_unloaded {net} {
+  set block [ord::get_db_block]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  if {[llength [$net getBTerms]]} return
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isInputSignal]} {
+        lappend inputs [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        set loaded 1
+      }
+    }
+    if {$loaded} continue
+    odb::dbInst_destroy $inst
+    foreach input [lsort -unique $inputs] {
+      remove_unloaded $input
+    }
+  }
+}
+
 # LOCATIONS
 # A first placement gives every flop a place, so that each chain follows the layout
 global_placement -density 0.60
@@ -139,8 +171,12 @@ dict for {clock ports} $chains {
       set net [net_of [$inst findITerm QN]]
     }
     set tail [$block findBTerm "scan_out\[$port\]"]
+    set old [$tail getNet]
     $tail disconnect
     $tail connect $net
+    if {$old ne "NULL" && $old ne $net} {
+      remove_unloaded $old
+    }
     puts "scan: chain $port on $clock, [llength $order] flops"
   }
 }
@@ -160,8 +196,13 @@ foreach inst [$block getInsts] {
       error "scan: scan_in\[$port\] does not reach [$inst getName]/scan_in\[$chain\]"
     }
     set tail [$block findBTerm "scan_out\[$port\]"]
+    set old [$tail getNet]
+    set net [net_of [$inst findITerm "scan_out\[$chain\]"]]
     $tail disconnect
-    $tail connect [net_of [$inst findITerm "scan_out\[$chain\]"]]
+    $tail connect $net
+    if {$old ne "NULL" && $old ne $net} {
+      remove_unloaded $old
+    }
   }
   puts "scan: slice $slice joined to chains [expr {4 * $slice}] to [expr {4 * $slice + 3}]"
 }

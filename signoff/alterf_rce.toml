@@ -1,4 +1,4 @@
-include = "signoff/alterf_rce.limits.toml"
+include = ["signoff/alterf_rce.limits.toml", "signoff/alterf_rce.bumps.toml"]
 design = "designs/alterf_rce.json"
 
 [files]
@@ -7,6 +7,12 @@ odb = "build/alterf_rce/final.odb"
 gds = "build/alterf_rce/final.gds"
 
 # Scan ports in functional mode: each chain is timed on its own domain's clock
+# Power and IR at full load: the workload run's window in which every slice encodes, fed from the
+# bumps (their sources are in the bumps file)
+[power]
+from_ns = "full_load_start_ns"
+to_ns = "full_load_end_ns"
+
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_clk"]
 modes = ["func"]

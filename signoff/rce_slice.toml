@@ -7,10 +7,11 @@ odb = "build/rce_slice/final.odb"
 gds = "build/rce_slice/final.gds"
 
 # Slice port budgets: every slice pin is registered at the slice edge, so the top keeps 650 ps
+# for outputs and 600 ps for inputs, whose valids enable clock gates
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
+input_ns = [0.0, 0.60]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0

@@ -56,27 +56,55 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
 }
 
-# Rows are cut at the keep-out, so that no cell, tap or endcap can stand in it
-foreach row [$block getRows] {
-  set row_box [$row getBBox]
-  if {[$row_box yMax] <= [lindex $box 1] || [$row_box yMin] >= [lindex $box 3]} continue
-  set site [$row getSite]
-  set width [$site getWidth]
-  set name [$row getName]
-  set orient [$row getOrient]
-  set y [$row_box yMin]
-  set left [$row_box xMin]
-  set right [$row_box xMax]
-  odb::dbRow_destroy $row
-  set west_sites [expr {([lindex $box 0] - $left) / $width}]
-  set east_start [expr {$left + int(ceil(double([lindex $box 2] - $left) / $width)) * $width}]
-  set east_sites [expr {($right - $east_start) / $width}]
-  if {$west_sites > 0} {
-    odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $width
+# Cuts the rows that cross a box (in database units), so that no cell, tap or endcap stands in it
+proc cut_rows {box} {
+  set block [ord::get_db_block]
+  lassign $box box_left box_bottom box_right box_top
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $box_bottom || [$row_box yMin] >= $box_top} continue
+    if {[$row_box xMax] <= $box_left || [$row_box xMin] >= $box_right} continue
+    set site [$row getSite]
+    set width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$row_box yMin]
+    set left [$row_box xMin]
+    set right [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($box_left - $left) / $width}]
+    set east_start [expr {$left + int(ceil(double($box_right - $left) / $width)) * $width}]
+    set east_sites [expr {($right - $east_start) / $width}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $y $orient HORIZONTAL $west_sites $width
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $width
+    }
   }
-  if {$east_sites > 0} {
-    odb::dbRow_create $block ${name}_east $site $east_start $y $orient HORIZONTAL $east_sites $width
+}
+
+cut_rows $box
+
+# CHANNELS AND BAND
+# The channels between slices carry wires only, because a cell there has no horizontal layer
+# to reach the spine over the slices. The spine keeps a free band around the keep-out and
+# under it, so that the buses that bend around it find tracks on M2 to M6.
+# The upper channels run on to the north edge, so that no stub of row is left above them.
+set free_boxes {}
+foreach {bottom top} [list $strip $lower_top $upper_bottom $die_height] {
+  for {set column 1} {$column < $columns} {incr column} {
+    set right [expr {$edge + $column * ($slice_width + $channel)}]
+    lappend free_boxes [list [expr {$right - $channel}] $bottom $right $top]
   }
+}
+set band 6.0
+lappend free_boxes [list [expr {$keepout_x - $band}] $lower_top \
+  [expr {$keepout_x + 36.0 + $band}] [expr {$keepout_y + 36.0 + $band}]]
+foreach free_box $free_boxes {
+  set free_box [lmap value $free_box { expr {round($value * $dbu)} }]
+  odb::dbBlockage_create $block {*}$free_box
+  cut_rows $free_box
 }
 
 # TAPS
@@ -118,16 +146,16 @@ proc slots_along {length layers} {
   return [lsort -real -index 0 $slots]
 }
 
-# Places names on consecutive slots with the slot nearest centre at the given index
-proc place_run {names slots side centre anchor} {
+# Places names on every stride-th slot, with the name at the given index nearest the centre
+proc place_run {names slots side centre anchor {stride 1}} {
   global die_width die_height
   set first 0
   foreach slot $slots {
     if {[lindex $slot 0] >= $centre} break
     incr first
   }
-  set first [expr {$first - $anchor}]
-  if {$first < 0 || $first + [llength $names] > [llength $slots]} {
+  set first [expr {$first - $anchor * $stride}]
+  if {$first < 0 || $first + $stride * ([llength $names] - 1) >= [llength $slots]} {
     error "pins: [llength $names] pins do not fit the $side edge"
   }
   foreach name $names {
@@ -139,7 +167,7 @@ proc place_run {names slots side centre anchor} {
       west  { set location [list 0 $position] ; set size [list 0.3 $width] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    incr first
+    incr first $stride
   }
 }
 
@@ -150,7 +178,9 @@ set south {}
 foreach pattern {rd_req_* rd_ret_* wr_*} {
   lappend south {*}[ports_of $pattern]
 }
-place_run $south $horizontal south [expr {$die_width / 2}] [expr {[llength $south] / 2}]
+# The read and write buses cross the lower row on M7 alone, so their pins take every other
+# slot and spread over the two middle slices
+place_run $south $horizontal south [expr {$die_width / 2}] [expr {[llength $south] / 2}] 2
 
 set west {}
 foreach pattern {snp_* ts_*} {

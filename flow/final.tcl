@@ -1,0 +1,26 @@
+source flow/load.tcl
+
+# DATABASE AND NETLIST
+# Written before extraction, which drops the router's patches
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+write_verilog -include_pwr_gnd -remove_cells {TAPCELL* FILLER*} $build/final_pg.v
+
+# EXTRACTION
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+# TIMING ON EXTRACTED PARASITICS
+foreach corner $corners {
+  read_spef -corner $corner $build/final.spef
+}
+report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew -digits 1
+report_design_area

@@ -1,0 +1,44 @@
+source flow/load.tcl
+
+set_wire_rc -clock -layer M5
+
+# Scan enable is free in the flow, so that the shift paths get hold repair
+unset_case_analysis [get_ports scan_en]
+
+# CAPACITY
+# A quarter of each layer is held back for pin access and the detailed router's detours
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/groute_congestion.rpt -verbose
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 4 -max_buffer_percent 25 -verbose
+global_connect
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/groute_congestion_timing.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_guides $build/groute.guide
+write_db $build/groute.odb

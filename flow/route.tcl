@@ -1,0 +1,27 @@
+source flow/load.tcl
+
+# DETAILED ROUTING
+set_thread_count $::env(NUM_CORES)
+detailed_route -output_drc $build/route_drc.rpt -output_maze $build/route_maze.log \
+  -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# Each repair needs another routing pass; three rounds at most
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $build/route_antennas.rpt
+
+# FILL
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R \
+  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  error "route: the design has unrouted nets"
+}
+report_design_area
+
+write_db $build/routed.odb

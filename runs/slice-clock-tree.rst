@@ -1,0 +1,57 @@
+Slice clock tree and hold
+=========================
+
+``make cts-slice`` builds the slice's tree (``flow/tree.tcl``) and then repairs setup and hold
+on it (``flow/cts.tcl``), with estimated parasitics, at SS for setup and SS and FF for hold, and
+``scan_en`` left free so that the shift paths get hold repair. Five runs settled the tree.
+
+The first run used RVT buffers and hung each SRAM clock on the nearest leaf of any kind. It had
+310 ps of skew, and hold repair stopped at its buffer limit:
+
+.. code-block:: text
+
+   126.0   436.4 latency      310.4 skew
+   [INFO RSZ-0032] Inserted 8959 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Two SRAMs had landed on leaves behind a clock gate, and every SRAM input then needed about 72 ps
+of hold (the views ask 50 ps of hold on each input). With LVT buffers and the SRAMs on leaves of
+their own ungated tree, the SRAMs were clocked 50 to 60 ps after the flops beside them, so their
+inputs still led the hold list (4,829 endpoints, 7,510 buffers, utilization 58%).
+
+Each SRAM clock now joins the nearest net of its tree that switches about 100 ps before the mean
+flop (mean 291.7 ps at SS, SRAM clocks at 181 to 217 ps). The SRAM paths keep over 300 ps of
+setup slack on both sides, and their inputs left the hold list. The scan inputs then led it: a
+branch behind an RVT clock gate, balanced against LVT buffers at SS, arrived 59 ps early at FF,
+and neighbours on a chain sat on different branches.
+
+.. code-block:: text
+
+   137.9  u_tracker/ts_req_new[32]$_DFF_P_/CLK   (behind u_tracker/_24315_, ICGx1 RVT)
+   196.8  u_tracker/ts_abort[12]$_SDFF_PP0_/CLK   (ungated, behind 7 delay buffers)
+   -43.3  slack (VIOLATED)  at SI, FF
+
+Two changes followed. The clock gates are swapped to their LVT twins before the tree, and after
+the tree each chain is laid again leaf by leaf (the flops of one leaf net in a row, leaves taken
+nearest first), so that only the steps between leaves can miss hold. The chains keep their
+members and lengths.
+
+======================================== ========= ========== =========== ===========
+Run                                      Hold ends Hold bufs  Worst hold  Utilization
+======================================== ========= ========== =========== ===========
+RVT tree, SRAMs on nearest leaf          6,902     8,959 (stopped)  -72.8 ps    not reached
+LVT tree, SRAMs on ungated leaf          4,829     7,510      -72.8 ps    58%
+SRAM clocks 100 ps early                 4,330     6,007      -56.2 ps    58%
+LVT clock gates                          4,159     5,628      -36.4 ps    57%
+chains laid again by leaf                1,353     2,153      -47.6 ps    56%
+======================================== ========= ========== =========== ===========
+
+Worst hold is before repair (the fourth run's is the worst scan input, read from the tree's
+database), and the runs that finished ended with hold met (+3.7 ps at FF in the last). The last
+run's worst endpoints are now data inputs at the slice edge (``assign_dir[16]``, -47.6 ps), whose
+minimum input delay of 0 leaves the slice to fix hold at its own edge registers. Of the endpoints
+that its verbose repair log samples, 134 are scan inputs and 22 data inputs. Setup after the tree and repair is -10.1 ps (TNS -11.0 ps),
+on input paths that routing repair takes up next.
+
+The tree and hold buffers take the slice from 52.9% after placement to 56%. The outline is set
+again from the final areas at RTL freeze, so that the routed slice lands at 53%.
