@@ -215,7 +215,12 @@ module rce_ahb_slave
 
       CORE_ACCESS: begin
         if (register_done) begin
-          next_state = register_error ? ERROR : READY;
+          if (register_error) begin
+            next_state = ERROR;
+          end
+          else begin
+            next_state = READY;
+          end
         end
       end
 

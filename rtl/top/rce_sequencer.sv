@@ -171,7 +171,11 @@ module rce_sequencer
             if (done_in[b]) begin
               state[b] <= BUFFER_FREE;
             end else if (abort_in[b]) begin
-              state[b] <= (outstanding_next[b] == 7'd0) ? BUFFER_FREE : BUFFER_DRAINING;
+              if (outstanding_next[b] == 7'd0) begin
+                state[b] <= BUFFER_FREE;
+              end else begin
+                state[b] <= BUFFER_DRAINING;
+              end
             end
           end
           BUFFER_DRAINING: begin

@@ -105,8 +105,8 @@ module rce_swap_unit
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      held[s] = issued[s][seen_entry[s]]
-                || aborted[s][seen_entry[s]]
+      held[s] = 1'(issued[s] >> seen_entry[s])
+                || 1'(aborted[s] >> seen_entry[s])
                 || (pending_valid && pending_slice[s] && (pending_entry == seen_entry[s]));
       eligible[s] = seen_valid[s] && !held[s];
       live[s] = slice_req_valid[s] && (slice_req_entry[s] == seen_entry[s]);
@@ -303,7 +303,7 @@ module rce_swap_unit
       on_port[s] = (port_valid && port_slice[s]) ? port_mask : '0;
       answer_entry[s] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (answer_pick[s][e]) begin
+        if (1'(answer_pick[s] >> e)) begin
           answer_entry[s] = answer_entry[s] | ENTRY_WIDTH'(e);
         end
       end
@@ -335,25 +335,27 @@ module rce_swap_unit
   // STICKY BIT UPDATE
   // A release clears both bits of its entry; it never meets an abort or a CAS of that entry
   // in the unit, because the slice releases an entry only after its answer and acknowledge.
+  logic [SLICES-1:0][ENTRIES-1:0]   release_mask;
+  logic [SLICES-1:0][ENTRIES-1:0]   issue_mask;
+  logic [SLICES-1:0][ENTRIES-1:0]   aborted_next;
+  logic [SLICES-1:0][ENTRIES-1:0]   issued_next;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      release_mask[s] = slice_free_valid[s] ? (ENTRIES'(1) << slice_free_entry[s]) : '0;
+      issue_mask[s] = (load && pending_slice[s]) ? pending_mask : '0;
+      aborted_next[s] = (aborted[s] | abort[s]) & ~release_mask[s];
+      issued_next[s] = (issued[s] & ~release_mask[s]) | issue_mask[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       aborted <= '0;
       issued <= '0;
     end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int e = 0; e < ENTRIES; e++) begin
-          if (abort[s][e]) begin
-            aborted[s][e] <= 1'b1;
-          end
-          if (slice_free_valid[s] && (slice_free_entry[s] == ENTRY_WIDTH'(e))) begin
-            aborted[s][e] <= 1'b0;
-            issued[s][e] <= 1'b0;
-          end
-          if (load && pending_slice[s] && pending_mask[e]) begin
-            issued[s][e] <= 1'b1;
-          end
-        end
-      end
+      aborted <= aborted_next;
+      issued <= issued_next;
     end
   end
 

@@ -82,6 +82,7 @@ module rce_wo_arbiter
   // The credits cover the skid and the port register, so the skid never overflows and the
   // ready pin reaches only the port register and the skid read side.
   beat_t                      skid [2];
+  beat_t                      skid_out;
   logic                       skid_write;
   logic                       skid_read;
   logic [1:0]                 skid_count;
@@ -95,6 +96,8 @@ module rce_wo_arbiter
       skid[skid_write] <= merged;
     end
   end
+
+  assign skid_out = skid[skid_read];
 
   // PORT REGISTER
   logic                       port_valid;
@@ -123,10 +126,10 @@ module rce_wo_arbiter
 
   always_ff @(posedge clk) begin
     if (load) begin
-      port_slice <= skid[skid_read].slice;
-      wr_addr <= skid[skid_read].addr;
-      wr_sector_en <= skid[skid_read].sector_en;
-      wr_data <= skid[skid_read].data;
+      port_slice <= skid_out.slice;
+      wr_addr <= skid_out.addr;
+      wr_sector_en <= skid_out.sector_en;
+      wr_data <= skid_out.data;
     end
   end
 
