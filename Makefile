@@ -12,7 +12,7 @@ STAMP := scripts/stamp.sh
 
 export FLOW_HOME PLATFORM_DIR NUM_CORES
 
-.PHONY: flat-timing flat-fail scan-shift reset-x sim-fail bumps ci-function ci-function-slice ci-function-top ci-flow ci-early all synth-slice place-slice cts-slice route-slice synth-top place-top route-top vectors signoff ci check-slice check-top \
+.PHONY: power power-fail flat-timing flat-fail scan-shift reset-x sim-fail bumps ci-function ci-function-slice ci-function-top ci-flow ci-early all synth-slice place-slice cts-slice route-slice synth-top place-top route-top vectors signoff ci check-slice check-top \
         flow-slice check-fail clean FORCE
 all: place-slice place-top
 
@@ -252,6 +252,20 @@ flat-fail: $(SLICE)/final.odb $(TOP)/final.odb
 	sed 's/-period 909/-period 300/' constraints/alterf_rce.func.sdc >$(FLAT)/tight.sdc
 	scripts/expect_fail.sh "flat_timing: FAIL" $(FLAT)/tight.log env SDC=$(FLAT)/tight.sdc $(call flat_timing,ss,func)
 
+# Idle and two-slice power against full load, from the bench's activity on the final netlists
+POWER_NETLISTS ?= $(TOP)/final.v $(SLICE)/final.v
+POWER_SPEF ?= $(TOP)/final.spef $(SLICE)/final.spef
+
+power: $(SLICE)/final.odb $(TOP)/final.odb
+	scripts/power.sh $(POWER_NETLISTS) $(POWER_SPEF)
+
+# The idle run with an activity file that holds no signal must fail
+power-fail: $(SLICE)/final.odb $(TOP)/final.odb
+	mkdir -p build/power/bad
+	scripts/expect_fail.sh "of pins annotated" build/power/bad/power.log \
+	  env POWER_OUT=build/power/bad ACTIVITY_idle=tests/cases/power/idle_no_activity.vcd \
+	  scripts/power.sh $(POWER_NETLISTS)
+
 # ---------------------------------------------------------------------------
 # MODELS AND VECTORS
 include model/murphi/model.mk
@@ -296,7 +310,7 @@ ci-function-top:
 	  >$(SIGNOFF_CI)-alterf_rce.log 2>&1 || { tail -n 40 $(SIGNOFF_CI)-alterf_rce.log; exit 1; }
 	tail -n 25 $(SIGNOFF_CI)-alterf_rce.log
 
-ci-flow: flow-slice check-slice check-fail
+ci-flow: flow-slice check-slice check-fail reset-x
 
 ci-early: $(SLICE)/placed.odb $(TOP)/synth.v
 	signoff run signoff/rce_slice.toml --early $(SLICE)/placed.odb

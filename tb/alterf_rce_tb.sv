@@ -561,11 +561,15 @@ module alterf_rce_tb;
     bit next_ret_valid;
     bit took_return;
     bit entering_reset;
+    bit judged;
     int roll;
     in_reset = !core_sync_n;
 
     // RESET VIEW
-    if (in_reset) check_reset_outputs();
+    // At power-up the reset acts only after the design's synchronizer edges, so the ports are
+    // not judged in the first three core cycles, whatever state the registers start in
+    judged = !(power_up && cycle < 3);
+    if (in_reset && judged) check_reset_outputs();
     entering_reset = !power_up && core_sync_n && !core_meta_n;
     if (!power_up && !core_sync_n && core_meta_n) drain_from = cycle + 1;
     core_meta_n <= core_rst_n;
@@ -594,16 +598,16 @@ module alterf_rce_tb;
     write_payload = {wr_addr, wr_sector_en, wr_data};
 
     // HANDSHAKES
-    if (rd_req_valid && rd_req_ready) accept_request();
-    took_return = rd_ret_valid && rd_ret_ready;
+    if (rd_req_valid && rd_req_ready && judged) accept_request();
+    took_return = rd_ret_valid && rd_ret_ready && judged;
     if (rd_ret_valid && !rd_ret_ready && !in_reset) backpressure_cycles++;
     if (took_return) begin
       if (cycle - last_return < 4) close_returns++;
       last_return = cycle;
       deliver_return();
     end
-    if (wr_valid && wr_ready) accept_write();
-    if (ts_req_valid) accept_cas();
+    if (wr_valid && wr_ready && judged) accept_write();
+    if (ts_req_valid && judged) accept_cas();
 
     // TAG STORE
     ts_ack_valid <= 1'b0;
