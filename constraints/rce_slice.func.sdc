@@ -30,6 +30,10 @@ set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports 
 # 600 ps for inputs, because an input valid enables its register's clock gate, whose check
 # falls at the gate's clock, about 170 ps ahead of the flops.
 set_input_delay {*}$outside -max 600 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Each input comes from a top register across at least a channel of spine, so its earliest
+# change is that register's clock-to-output at FF (about 30 ps). With 0 here the slice packed
+# 700 hold buffers into its pin edge, which overflowed global routing there.
+set_input_delay {*}$outside -min 25 $inputs
 set_output_delay {*}$outside -max 650 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -698,7 +698,7 @@ at the pin. The external delays are set against the mean clock arrival at the sl
 ===== ========================================== ========= ========= ========== ==========
 Mode  Ports                                      Input max Input min Output max Output min
 ===== ========================================== ========= ========= ========== ==========
-func  every input but ``clk`` and ``scan_en``,   600 ps    0         650 ps     0
+func  every input but ``clk`` and ``scan_en``,   600 ps    25 ps     650 ps     0
       every output
 shift the same                                   4,000 ps  0         4,000 ps   0
 ===== ========================================== ========= ========= ========== ==========
@@ -718,9 +718,11 @@ At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
 - The top gets 650 ps, about 72% of the period, for its register's clock-to-output, the spine
   wire with repeaters and setup. The longest such wire runs from the ``ts_`` pins of the east
   slices (x about 540 um) to the swap unit at the west end of the spine, about 600 um.
-- A minimum of 0 at the inputs means that the slice fixes hold at its own edge registers, so the
-  top needs only a clock-to-output above the 8 ps hold uncertainty. A minimum of 0 at the outputs
-  asks the same 8 ps of the slice.
+- A minimum of 25 ps at the inputs is the clock-to-output of the top's register at FF (about
+  30 ps for a scan flop), which every input sees before its wire. With a minimum of 0 the slice
+  packed some 700 hold buffers into the west part of its pin edge, and global routing
+  overflowed there. A minimum of 0 at the outputs asks the slice for a clock-to-output above the
+  8 ps hold uncertainty.
 
 **Top outline.** Four slices and three channels are 4 × 153.9 + 3 × 12 = 651.6 um, plus 3 um
 at each side, 657.612 um on the site grid. At 1.6:1 the height is 410.94 um on the row grid,

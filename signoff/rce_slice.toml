@@ -7,11 +7,12 @@ odb = "build/rce_slice/final.odb"
 gds = "build/rce_slice/final.gds"
 
 # Slice port budgets: every slice pin is registered at the slice edge, so the top keeps 650 ps
-# for outputs and 600 ps for inputs, whose valids enable clock gates
+# for outputs and 600 ps for inputs, whose valids enable clock gates. An input changes no
+# earlier than a top register's clock-to-output at FF.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.60]
+input_ns = [0.025, 0.60]
 output_ns = [0.0, 0.65]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
