@@ -53,7 +53,9 @@ set_output_delay {*}$fabric -min 0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdat
 
 # SCAN PORTS
 # In functional mode the chains only see their own clock: the last chain is the fabric
-# domain's and every other chain is in the core domain. Half a cycle is given outside.
+# domain's and every other chain is in the core domain. The tester holds the scan pins in this
+# mode, so 100 ps are given outside; the slices' views still time their scan inputs, which
+# reach the far slices over up to 400 um from the north edge.
 set chains [expr {[llength [get_ports scan_in*]]}]
 set fabric_chain [expr {$chains - 1}]
 set core_scan_in {}
@@ -62,12 +64,12 @@ for {set chain 0} {$chain < $fabric_chain} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core -max 450 $core_scan_in
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 450 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 # scan_clk is idle here, where the root muxes do not select it, and gets the scan budget
-set_input_delay {*}$core -max 450 [get_ports scan_clk]
+set_input_delay {*}$core -max 100 [get_ports scan_clk]
 set_input_delay {*}$core -min 0 [get_ports scan_clk]
 set_input_delay {*}$fabric -max 1000 [get_ports "scan_in\[$fabric_chain\]"]
 set_input_delay {*}$fabric -min 0 [get_ports "scan_in\[$fabric_chain\]"]

@@ -12,7 +12,7 @@ report_clock_latency -digits 1
 # Hold gets 4 ps beyond the constraint's 8 ps, for the block's copies in flat timing
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 4 -max_buffer_percent 25 -verbose
 global_connect

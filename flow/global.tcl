@@ -13,12 +13,14 @@ if {$level eq "rce_slice"} {
 }
 
 # REPAIR
+# A macro pin carries no slew limit, so a long net into a slice pin would stay unbuffered:
+# in the top a 350 um read-broadcast branch took 850 ps. Wires are cut every 100 um.
 # Both modes hold scan_en by case analysis, which hides its net from repair. It is set
 # free here so that its tree gets buffered like any other net.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length 100
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
 

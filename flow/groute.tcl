@@ -13,7 +13,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/groute_con
 
 # REPAIR ON ROUTED PARASITICS
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_design.rpt
@@ -40,5 +40,4 @@ report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-write_guides $build/groute.guide
 write_db $build/groute.odb

@@ -6,7 +6,8 @@ synth = "build/alterf_rce/synth.v"
 odb = "build/alterf_rce/final.odb"
 gds = "build/alterf_rce/final.gds"
 
-# Scan ports in functional mode: each chain is timed on its own domain's clock
+# Scan ports in functional mode: each chain is timed on its own domain's clock, and the tester
+# holds the pins, so 100 ps are given outside
 # Power and IR at full load: the workload run's window in which every slice encodes, fed from the
 # bumps (their sources are in the bumps file)
 [power]
@@ -16,8 +17,8 @@ to_ns = "full_load_end_ns"
 [[timing.port]]
 name = ["scan_in*", "scan_out*", "scan_clk"]
 modes = ["func"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+input_ns = [0.0, 0.10]
+output_ns = [0.0, 0.10]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 
