@@ -13,6 +13,12 @@ estimated from placement. A figure that the run did not produce is marked "not r
    place-1, rce_slice, detailed placement, +1.8, 0, not run, not run, not run, "10,338 cells and macros", Slice trial placement
    place-2, rce_slice, detailed placement, +7.3, 0, not run, not run, not run, "9,057 synthesized with macros; 52.9%", Slice trial placement
    place-1, alterf_rce, detailed placement, "-1,471", "-4,377,078", not run, not run, not run, "169,325 with slices; 63%", Top trial placement
+   grt-1, alterf_rce, global route of place-1 (5 rounds), not run, not run, not run, "362,724", not run, "169,325 with slices; 63%", Top routability
+   tree-1 to tree-5, rce_slice, clock tree and repair, "-10.1 (tree-5)", "-11.0 (tree-5)", "+3.7 (tree-5)", not run, not run, "56% (tree-5)", Slice clock tree and hold
+   place-3, rce_slice, detailed placement, -2.1, -2.1, not run, not run, not run, "10,090 with macros; 53%", Slice clock tree and hold
+   cts-3, rce_slice, clock tree and repair, +6.0, 0, +3.8, not run, not run, "10,611 with macros; 56%", Slice clock tree and hold
+   groute-3, rce_slice, global route and repair, -6.5, -10.3, +3.8, 0, not run, "10,686 with macros; 56%", Slice clock tree and hold
+   place-2, alterf_rce, detailed placement, -76.5, see record, not run, not run, not run, "171,548 with slices; 64%", Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
@@ -26,3 +32,10 @@ Function runs (``signoff run --only``), with the figures that they printed:
    worst2k, alterf_rce, "bench, seeds 1 to 10", all passed after the fix, "67.25 to 68.08 (was 70.67 to 72.33)", All-2 KB page rate
    model-1, protocol, make model, no error, "7.4 M and 9.9 M states, 6 min 11 s", 
    mutants-3, alterf_rce, "lock, design, bench, mutants", PARTIAL (all passed), "27 of 30, 18 of 20 after the round-robin functions moved to the package; page_cycles 67.7", First mutant runs
+   mutants-4, alterf_rce, "lock, design, bench, mutants", PARTIAL (all passed), "27 of 30, 18 of 20 with the swap unit's payload fetch and the Icarus rewrite; page_cycles 67.88", 
+   model-2, protocol, make model, no error, "7.4 M and 9.9 M states, 6 min 25 s, with the payload fetch", 
+   coverage-1, rce_slice, coverage, PARTIAL (passed), "lines 98.97%, branches 98.57%", 
+   coverage-1, alterf_rce, coverage, PARTIAL (passed), "lines 98.84%, branches 98.21%", 
+   reset-x-1, both, scripts/reset_x.sh (Icarus four-state), PASS, "slice 10,953 and engine 9,838 samples known; bad input fails", 
+   power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
+   ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 

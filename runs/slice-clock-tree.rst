@@ -55,3 +55,28 @@ on input paths that routing repair takes up next.
 
 The tree and hold buffers take the slice from 52.9% after placement to 56%. The outline is set
 again from the final areas at RTL freeze, so that the routed slice lands at 53%.
+
+Global routing and the slice's input hold
+-----------------------------------------
+
+With a third of each layer held back, the first global route of the slice did not converge
+(50 extra rounds). With a quarter held back, the placement before the input budgets changed
+routed with no overflow, and its worst path was the input ``rr_valid`` into the clock gate of
+the 512-bit staging register (-17.7 ps), whose check falls at the gate's own clock. Inputs now
+get 600 ps outside (outputs keep 650).
+
+The next placement overflowed again at the same place, the west part of the pin edge
+(x 30 to 50 um, y 115 to 128 um, 144 after two rounds), where 715 hold buffers, 651 port
+buffers and 539 edge flops stood in 30 x 16 um. The hold buffers came from a minimum input
+delay of 0. Every input comes from a top register, so the minimum is now 25 ps, that register's
+clock-to-output at FF.
+
+=============================== ============ ============ ============ ==========
+Run                             Hold buffers Setup (cts)  Setup (grt)  Overflow
+=============================== ============ ============ ============ ==========
+tree-5, inputs 650 / 0 ps       2,153        -10.1 ps     -17.7 ps     0 at 0.25
+inputs 600 / 0 ps               2,391        -8.6 ps      -8.5 ps      144 after 2 rounds
+cts-3, inputs 600 / 25 ps       918          +6.0 ps      -6.5 ps      0 at 0.25
+=============================== ============ ============ ============ ==========
+
+Hold after repair is +3.7 to +4.0 ps at FF in each run, and utilization after the tree is 56%.

@@ -42,3 +42,55 @@ Three causes show in the map.
 The floorplan was changed accordingly: the south pins take every other M7 slot and spread over
 the two middle slices, the channels and a 6 um band around the keep-out (with the gap under it)
 are placement blockages with no rows, and the top is placed at a density of 0.40.
+
+Second placement (``place-2``)
+------------------------------
+
+With the blockages, the spread pins and a density of 0.40, the top placed 67,958 cells (64% of
+the core with the slices, SLVT 13.0%), and ``check_floorplan`` and ``check_vt`` passed. Repair
+now cuts every wire at 100 um: a slice pin carries no slew limit, so the first repair had left
+the read broadcast's branches into the far slices unbuffered (850 ps on one 350 um branch).
+Timing at SS, with the slice's views from its built tree (insertion delay 264.3 ps carried by
+the top's ideal clock):
+
+====================================================== ============ ===========
+Path group                                             place-1      place-2
+====================================================== ============ ===========
+worst path                                             -1,471 ps    -76.5 ps
+swap unit pending registers (top to top)               -452 ps      -0.7 ps
+read broadcast into the far slices                     not reached  met
+``ts_req_valid``                                       -268 ps      -76.5 ps
+``rd_req_valid``                                       -260 ps      -16.7 ps
+scan pins into the slices, functional mode             not reached  met at 100 ps outside
+====================================================== ============ ===========
+
+The scan pins first had 450 ps outside in functional mode and missed by up to 248 ps into the
+slices' scan inputs over 400 um from the north edge. They carry nothing that a flop captures in
+that mode and the tester holds them, so they now get 100 ps; the figures above read the same
+placement with that budget. ``ts_req_valid`` is ANDed with the synchronized reset, whose flop
+sits at the spine centre, 390 um from the west pins. The top's clock tree is to take the two
+reset synchronizers about 100 ps ahead of the other registers, as the slice does for its SRAMs.
+
+Global routing of ``place-2`` (a quarter held back, five rounds) still overflows:
+
+.. code-block:: text
+
+   M2  59482   M3 133456   M4 23644   M5 32923   M6 10238   M7 12345   Total 272088
+
+========================== ============ ========================================================
+Region                     Overflow     Where and what
+========================== ============ ========================================================
+lower row, horizontal      17,701       x 325 to 450 um, y 80 to 134 um; all in tiles of no
+                                        horizontal capacity
+lower row, vertical        12,872       spread over x 150 to 475 um, in tiles that an M7 strap
+                                        pair fills
+spine, horizontal          16,536       y 140 to 160 um next to the keep-out; nets of the
+                                        write-out arbiter's merge tree in most tiles
+spine, vertical            7,038        x 375 to 425 um, beside the keep-out
+========================== ============ ========================================================
+
+The channels and the strip are now clean. What remains is the write-out merge tree packed
+around the keep-out, which spills horizontal routes over the lower slices, and the strap
+columns on M7. The next floorplan change is a region for the merge tree east and west of the
+keep-out, clear of the gap under it, and M7 strap pairs aligned between bus pitches. The top
+is not routed until global routing shows no overflow.

@@ -10,38 +10,42 @@ gating at both levels.
 
 ![Top level after placement: eight slices in two rows, the spine between them](runs/alterf_rce-placed.png)
 
-The design is **not signed off**. This checkout holds the trial netlist: the specification, the
-protocol models, the RTL with its benches, the constraints, and the flow through placement at both
-levels. The slice meets setup after placement; the top does not yet (see the table). Clock trees,
-routing, GDS and the full sign-off run come next.
+The design is **not signed off**. This checkout holds the specification, the protocol models,
+the RTL with its benches, the constraints, and a flow that builds the slice through its clock
+tree, routing and GDS and the top through placement. The top's clock tree and routing, and the
+first full sign-off runs, come next; `signoff/pending` does not exist yet because no full
+`signoff run` has been made.
 
 ## Targets and results
 
-Timing is at SS 0.63 V 100 C with 5% derates and 27 ps uncertainty, ideal clock, parasitics
-estimated from placement. Run records are in `runs/`; the commit is the one that holds the run's
-inputs.
+Setup is at SS 0.63 V 100 C with 5% derates and 27 ps uncertainty, hold at FF with 8 ps. Before
+a level's clock tree its clock is ideal (the top's carries the slice's insertion delay), and
+parasitics are estimated from placement or from global routes. Run records are in `runs/`; the
+commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice, after placement | slack >= 0 | +7.3 ps, TNS 0 | place-2, Slice trial placement | 9818f1e |
-| Setup, top, after placement | slack >= 0 | -1,471 ps (slice view without a clock tree); top registers -452 ps | place-1, Top trial placement | 1e935b4 |
-| Hold, SS and FF, 8 ps | slack >= 0 | not run (no clock tree yet) | | |
-| Page rate, mixed workload | <= 72 cycles a page | 67.7 (`+test=workload`, sign-off seed) | mutants-2 | 9818f1e |
-| Page rate, all 2 KB pages | <= 72 cycles a page | 67.25 to 68.08, seeds 1 to 10 | All-2 KB page rate | 7a13d3d |
-| Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | mutants-2 | 9818f1e |
-| Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-2 | 9818f1e |
-| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90% | First mutant runs | 9818f1e |
-| SLVT share | <= 32% of cells | slice 14.9%, top 14.9% | check_vt | 1e935b4 |
-| Slice utilization and aspect | 53%, 1.2:1 | 52.9%, 153.9 x 128.25 um | check_floorplan | 9818f1e |
-| Top aspect and channels | 1.6:1, <= 12 um | 657.6 x 410.9 um, 12 um, keep-out at 60% / 40% | check_floorplan | 1e935b4 |
-| Cells | about 223,000 placed | 379,900 placed (8 x 40,346 + 57,134), slice count kept at 8 | Slice count after the first synthesis | 1e935b4 |
+| Setup, slice | slack >= 0 | -6.5 ps after global route (TNS -10.3 ps), +6.0 ps after the tree | groute-3, cts-3, Slice clock tree and hold | d0fa35d |
+| Hold, slice, FF | slack >= 0 | +3.8 ps after global route, with 918 hold buffers | groute-3 | d0fa35d |
+| Setup, top, after placement | slack >= 0 | -76.5 ps (`ts_req_valid`, reset gating from the spine centre); every register-to-register and slice-boundary path within 1 ps | place-2, Top routability | 5957f2c |
+| Hold, top | slack >= 0 | not run (no top clock tree yet) | | |
+| Page rate, mixed workload | <= 72 cycles a page | 67.88 (`+test=workload`, sign-off seed) | mutants-4 | 9f32f96 |
+| Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
+| Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
+| Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
+| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90% | mutants-4, ci-2 | d0fa35d |
+| Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57%, engine 98.84% and 98.21% | coverage-1 | 94030e3 |
+| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 13.0% after placement | check_vt | 5957f2c |
+| Slice utilization and aspect | 53%, 1.2:1 | 53% after placement, 56% after the tree; 153.9 x 128.25 um | check_floorplan, Slice clock tree and hold | d0fa35d |
+| Top aspect and channels | 1.6:1, <= 12 um | 657.6 x 410.9 um, 12 um, keep-out at 60% / 40% | check_floorplan | 5957f2c |
+| Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | not run | | |
-| Idle standard-cell power | <= 15% of full load | not run | | |
-| Two slices active | <= 35% of full load | not run | | |
+| Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
+| Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: top timing (swap unit request path across the spine, handshake outputs, slice views from a
-built tree), routing over the slice rows with only M7, clock trees, IR, power, and every sign-off
-check after placement.
+Open: the top's `ts_req_valid` reset gating, the top's clock tree and routing, the slice's
+outline at RTL freeze (56% after the tree against 53%), IR, power on the routed netlists, and
+every sign-off check after placement.
 
 ## Using the repository
 
@@ -51,13 +55,17 @@ and `rumur` (Debian package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, then `signoff run --early` on the placed slice and on the top's netlist (about 30 minutes) |
-| `make synth-slice place-slice` | slice synthesis and placement on its floorplan |
-| `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (about 17 minutes) |
+| `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
+| `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks (`route-top` continues to GDS) |
+| `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
+| `make scan-shift reset-x sim-fail` | a scan shift through every chain of the final netlists, the four-state reset simulation, and both on their bad inputs |
+| `make flat-timing flat-fail power power-fail` | flat timing of both levels' final netlists and parasitics, and idle and two-slice power from bench activity on the final netlists, each with its bad input |
 | `make model` | the Murphi models of the snoop, abort and swap protocol (outside CI, about 6 minutes) |
 | `make vectors` | regenerates `tests/cases/` from the reference model |
-| `make signoff` | runs the sign-off command at both levels; it fails until routing and GDS exist |
+| `make signoff` | builds both levels to GDS, runs the sign-off command at both levels and then the checks above; it takes hours |
+
+The SDC of the slice sets no limit on clock slew, so no clock-slew script of our own is needed.
 
 Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `doc/interface.rst`
-(ports and registers), `doc/design_review.rst` (review findings and their tests). No sign-off run
-beyond `--only` and `--early` has been made, so `signoff/pending` does not exist yet.
+(ports and registers), `doc/design_review.rst` (review findings and their tests).
