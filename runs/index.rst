@@ -19,6 +19,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-3, rce_slice, clock tree and repair, +6.0, 0, +3.8, not run, not run, "10,611 with macros; 56%", Slice clock tree and hold
    groute-3, rce_slice, global route and repair, -6.5, -10.3, +3.8, 0, not run, "10,686 with macros; 56%", Slice clock tree and hold
    place-2, alterf_rce, detailed placement, -76.5, see record, not run, not run, not run, "171,548 with slices; 64%", Top routability
+   grt-2, alterf_rce, global route of place-2 (5 rounds), not run, not run, not run, "272,088", not run, "171,548 with slices; 64%", Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
@@ -39,3 +40,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    reset-x-1, both, scripts/reset_x.sh (Icarus four-state), PASS, "slice 10,953 and engine 9,838 samples known; bad input fails", 
    power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
+   ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
