@@ -80,3 +80,24 @@ cts-3, inputs 600 / 25 ps       918          +6.0 ps      -6.5 ps      0 at 0.25
 =============================== ============ ============ ============ ==========
 
 Hold after repair is +3.7 to +4.0 ps at FF in each run, and utilization after the tree is 56%.
+
+First detailed routing
+----------------------
+
+The detailed route of ``groute-3`` (8 threads) took 51 minutes for its first round, which ended
+with 24,437 violations, most of them on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    379      0    248      0     59      0
+   EOL                  0      0   1283      0    435      0    247      0     38      0      6
+   Metal Spacing        8      0    663      0   1645      0    546      0    154      0     31
+   Recheck             14      0   2742      0   1843      0    543      0     92      0     11
+   Short                0      1   2569    129    830     16    483     24    126      9     64
+   eolKeepOut           0      0   6360      0   1454      0   1184      0    177      0     24
+
+The second round had reached 40% with 19,362 violations after 28 minutes when this record was
+written, and the run was not finished. Global routing had left M2 at 42% and M3 at 39% of their
+capacity with no overflow, so the violations come from pin access and local crowding rather
+than from a lack of tracks; the next run reports violations by region after each round.

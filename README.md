@@ -11,10 +11,11 @@ gating at both levels.
 ![Top level after placement: eight slices in two rows, the spine between them](runs/alterf_rce-placed.png)
 
 The design is **not signed off**. This checkout holds the specification, the protocol models,
-the RTL with its benches, the constraints, and a flow that builds the slice through its clock
-tree, routing and GDS and the top through placement. The top's clock tree and routing, and the
-first full sign-off runs, come next; `signoff/pending` does not exist yet because no full
-`signoff run` has been made.
+the RTL with its benches, the constraints, and the flow with every stage to GDS. The slice has
+been built through its clock tree and global routing; its first detailed routing had not
+finished when these figures were taken (51 minutes and 24,437 violations after the first
+round). The top has been placed and global-routed, with overflow left. The first full sign-off
+runs come next, so `signoff/pending` does not exist yet.
 
 ## Targets and results
 
