@@ -25,12 +25,6 @@ check_placement -verbose
 
 # TIMING AFTER THE TREE
 estimate_parasitics -placement
-report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage
 
 write_db $build/cts.odb

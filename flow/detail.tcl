@@ -42,10 +42,6 @@ if {$level ne "rce_slice"} {
 
 # TIMING AT SS
 estimate_parasitics -placement
-report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_worst_slack -max -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+report_stage
 
 write_db $build/placed.odb

@@ -16,11 +16,5 @@ write_spef $build/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }
-report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage
 report_clock_skew -digits 1
-report_design_area

@@ -82,3 +82,16 @@ if {$::clock_tree_built} {
 # Synthesis must not pick scan flops, but repair may size the ones that the scan stage placed
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
+
+# Timing and area at the end of a stage: setup at SS, and hold at FF once the tree is built
+proc report_stage {} {
+  report_checks -path_delay max -corner ss -format full_clock_expanded -fields {fanout cap slew} -digits 1
+  report_worst_slack -max -digits 1
+  if {$::clock_tree_built} {
+    report_checks -path_delay min -corner ff -format full_clock_expanded -digits 1
+    report_worst_slack -min -digits 1
+  }
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
