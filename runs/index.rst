@@ -42,3 +42,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
+   ci-4, both, .ci/run from a clean clone, passed, "17 min 20 s", 

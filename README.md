@@ -56,7 +56,7 @@ and `rumur` (Debian package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (about 17 minutes) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (17 min 20 s in run ci-4) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
