@@ -183,11 +183,8 @@ while {$removed} {
     if {![string match BUF* $master] && ![string match HB* $master]} continue
     set output [[$inst findITerm Y] getNet]
     if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
-    set input [[$inst findITerm A] getNet]
     odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
+    odb::dbNet_destroy $output
     incr removed
   }
 }

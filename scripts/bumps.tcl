@@ -1,6 +1,5 @@
 read_db $::env(INPUT)
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
@@ -18,6 +17,7 @@ foreach obstruction [$block getObstructions] {
 if {![llength $keepout]} {
   error "bumps: no keep-out obstruction on M7"
 }
+lassign $keepout left bottom right top
 
 # M9 STRAPS
 proc straps {net_name} {
@@ -50,7 +50,6 @@ foreach {net offset} {VDD 50.0 VSS 25.0} {
     lassign $strap x low high
     for {set y $offset} {$y < $height} {set y [expr {$y + 50.0}]} {
       if {$y < $low || $y > $high} continue
-      lassign $keepout left bottom right top
       if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
         puts "bumps: $net site ($x, $y) lies in the keep-out and is left out"
         continue

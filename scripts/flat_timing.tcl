@@ -56,6 +56,7 @@ report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
 set verdict PASS
+set timed 0
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   foreach side {max min} {
@@ -72,10 +73,16 @@ foreach clock [get_clocks *] {
       continue
     }
     puts [format "flat_timing: %s %s %s %s slack %.1f ps" $corner $mode $name [expr {$side eq "max" ? "setup" : "hold"}] $worst]
+    incr timed
     if {$worst < 0} {
       set verdict FAIL
     }
   }
+}
+
+# A clock may capture nothing in a mode, but a session that times no path at all checked nothing
+if {!$timed} {
+  fail "no clock captures a path in $corner $mode"
 }
 puts "flat_timing: $verdict $corner $mode"
 exit [expr {$verdict eq "PASS" ? 0 : 1}]
