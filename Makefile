@@ -151,7 +151,8 @@ $(eval $(call stage,$(TOP),macros_pins,$(TOP)/floorplan.odb,flow/alterf_rce/macr
 $(eval $(call stage,$(TOP),pdn,$(TOP)/macros_pins.odb,flow/alterf_rce/pdn.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),scan,$(TOP)/pdn.odb,flow/scan.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),global,$(TOP)/scan.odb,flow/global.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
-$(eval $(call stage,$(TOP),placed,$(TOP)/global.odb,flow/detail.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),ports,$(TOP)/global.odb,flow/alterf_rce/ports.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),placed,$(TOP)/ports.odb,flow/detail.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 
 $(eval $(call stage,$(TOP),tree,$(TOP)/placed.odb,flow/tree.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),cts,$(TOP)/tree.odb,flow/cts.tcl,$(TOP_SDC) $(TOP_BLOCKS)))

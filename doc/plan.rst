@@ -595,6 +595,9 @@ is 657.612 x 410.940 um (270,200 um²).
 - The south port buses reach the spine on M7 over the lower row, the only layer that the top has
   over a slice. Their pins take every other M7 slot, so that they spread over the two middle
   slices (about 310 um) rather than crowd the M7 tracks over half that width.
+- Every port register of the top, and the reset gate behind each output valid, is moved next to
+  its pin after global placement, before repair buffers the long wires. The placer alone left
+  them where their other nets pulled them.
 - The channels carry wires only, under placement blockages, because a cell there has no
   horizontal layer to reach the spine over the slices. A band 6 um wide around the keep-out
   and the 12.1 um gap under it are placement blockages too, so the buses that bend around the
