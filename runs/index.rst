@@ -21,6 +21,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    route-3, rce_slice, "detailed routing, not finished", not run, not run, not run, 0, "24,437 after round 0", "10,686 with macros; 56%", Slice clock tree and hold
    place-2, alterf_rce, detailed placement, -76.5, see record, not run, not run, not run, "171,548 with slices; 64%", Top routability
    grt-2, alterf_rce, global route of place-2 (5 rounds), not run, not run, not run, "272,088", not run, "171,548 with slices; 64%", Top routability
+   place-3, alterf_rce, "detailed placement, port cells at their pins", -38.3, -67.9, not run, not run, not run, "172,071 with slices; 64%", Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
@@ -43,3 +44,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
    ci-4, both, .ci/run from a clean clone, passed, "17 min 20 s", 
+   ci-5, both, .ci/run from a clean clone, passed, "18 min 10 s", 

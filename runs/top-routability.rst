@@ -94,3 +94,68 @@ around the keep-out, which spills horizontal routes over the lower slices, and t
 columns on M7. The next floorplan change is a region for the merge tree east and west of the
 keep-out, clear of the gap under it, and M7 strap pairs aligned between bus pitches. The top
 is not routed until global routing shows no overflow.
+
+Third placement (``place-3``): port cells at their pins
+-------------------------------------------------------
+
+The worst path of ``place-2`` ran from the core reset synchronizer through eight buffers of the
+reset tree to the gate that holds ``ts_req_valid`` low in reset. That gate, and the port register
+behind it, stood 210 um east of the west pins inside the swap unit, so four more repeaters carried
+the output to its pin:
+
+.. code-block:: text
+
+   u_swap_unit/_7195_/Y (NOR2x1_ASAP7_75t_R)     1160.9 ^   (x 210.0 um)
+   wire25840 ... wire1781 (BUFx4f), output944    1514.7 ^   ts_req_valid (out)
+   slack (VIOLATED)                               -728.4      (before repair)
+
+The new top stage ``ports`` (between global placement and legalization) moves every port register
+of the read, write, snoop, swap and AHB-Lite ports next to its pin, together with the gate behind
+each output valid. It removes the buffers that repair had strung towards the old places, and it
+feeds each such gate from the head of its buffer tree rather than from a leaf, so that repair
+gives the reset its own branch to each port. A gate whose output also feeds logic inside is
+copied, and only the copy goes to the pin: ``wr_valid``'s gate also drove the write-out done
+flags at the spine centre, and moving it alone made that path -288 ps. The stage moved 2,163
+cells, removed 1,164 buffers and copied 16 gates.
+
+=========================================== ============ ============
+Path at SS (ideal clock carrying 264.3 ps)  place-2      place-3
+=========================================== ============ ============
+worst path                                  -76.5 ps     -38.3 ps
+TNS                                         see above    -67.9 ps
+``ts_req_valid``                            -76.5 ps     +13.1 ps
+``rd_req_valid``                            -16.7 ps     +10.6 ps
+``wr_valid``                                met          +15.0 ps
+``rd_ret_ready``                            met          +60.8 ps
+=========================================== ============ ============
+
+The worst paths are now the two ready inputs, which the plan lets reach logic without a register:
+``rd_req_ready`` into the sequencer's ``request_valid`` (-38.3 ps) and ``wr_ready`` into the
+write-out port valid (-24.4 ps), whose next state also reads the skid count at the spine centre.
+``check_floorplan`` and ``check_vt`` pass (70,111 cells, SLVT 12.5%). The report still lists slew
+misses on the scan enables of the moved write-data registers (463 ps against 320 ps at
+``u_wo_arbiter/wr_data[149]``); the clock-tree stage repairs slew again.
+
+Cause of the remaining overflow
+-------------------------------
+
+The congestion report of ``grt-2`` (its first 20,000 tiles, by the nets that each names) points at
+three sources:
+
+- The write-out merge. The arbiter ORs the eight slices' 512-bit beats in one place and writes
+  the result into the skid register at the spine centre, so 4,096 data wires and the addresses
+  converge on a few tens of micrometres beside the keep-out. Its nets are named in 75,382 of the
+  tile entries, against 5,513 for the return queue, the next. The plan counted 512 wires for the
+  write merge in the spine, which holds only if the beats are merged by column on their way to
+  the centre: the upper and lower slice of each column first, then a chain from each end.
+- The pin tiles of the lower slices. 5,074 of the 5,141 horizontal overflow tiles over the lower
+  row have no horizontal capacity; they are the tiles that hold the slices' pins at the spine edge,
+  where the slice's obstruction covers the tile. Most name a slice output net
+  (``sq_cpl_page``, ``wo_data``) and the arbiter that reads it.
+- The south buses on M7. 8,491 vertical overflow tiles over the lower row have no vertical
+  capacity: they lie under the M7 strap pairs, which fill two tiles in every nineteen, between
+  pins that take every other M7 track.
+
+The merge by column is an RTL change to the write-out arbiter with a region for each column's
+stage in the spine; it comes before the top's next global route, with the pin tiles and the strap
+columns read again then.

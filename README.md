@@ -28,7 +28,7 @@ commit is the one that holds the run's inputs.
 |---|---|---|---|---|
 | Setup, slice | slack >= 0 | -6.5 ps after global route (TNS -10.3 ps), +6.0 ps after the tree | groute-3, cts-3, Slice clock tree and hold | d0fa35d |
 | Hold, slice, FF | slack >= 0 | +3.8 ps after global route, with 918 hold buffers | groute-3 | d0fa35d |
-| Setup, top, after placement | slack >= 0 | -76.5 ps (`ts_req_valid`, reset gating from the spine centre); every register-to-register and slice-boundary path within 1 ps | place-2, Top routability | 5957f2c |
+| Setup, top, after placement | slack >= 0 | -38.3 ps, TNS -67.9 ps (`rd_req_ready` into the sequencer; `ts_req_valid` +13.1 ps with its port cells at the pin) | place-3, Top routability | e80bf12 |
 | Hold, top | slack >= 0 | not run (no top clock tree yet) | | |
 | Page rate, mixed workload | <= 72 cycles a page | 67.88 (`+test=workload`, sign-off seed) | mutants-4 | 9f32f96 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
@@ -36,7 +36,7 @@ commit is the one that holds the run's inputs.
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90% | mutants-4, ci-2 | d0fa35d |
 | Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57%, engine 98.84% and 98.21% | coverage-1 | 94030e3 |
-| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 13.0% after placement | check_vt | 5957f2c |
+| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement | check_vt | e80bf12 |
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after placement, 56% after the tree; 153.9 x 128.25 um | check_floorplan, Slice clock tree and hold | d0fa35d |
 | Top aspect and channels | 1.6:1, <= 12 um | 657.6 x 410.9 um, 12 um, keep-out at 60% / 40% | check_floorplan | 5957f2c |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
@@ -44,7 +44,7 @@ commit is the one that holds the run's inputs.
 | Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: the top's `ts_req_valid` reset gating, the top's clock tree and routing, the slice's
+Open: the top's write-out merge, which must merge by column before the top routes, the top's clock tree and routing, the slice's
 outline at RTL freeze (56% after the tree against 53%), IR, power on the routed netlists, and
 every sign-off check after placement.
 
@@ -56,9 +56,9 @@ and `rumur` (Debian package) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (17 min 20 s in run ci-4) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (18 min 10 s in run ci-5) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
-| `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks (`route-top` continues to GDS) |
+| `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
 | `make scan-shift reset-x sim-fail` | a scan shift through every chain of the final netlists, the four-state reset simulation, and both on their bad inputs |
 | `make flat-timing flat-fail power power-fail` | flat timing of both levels' final netlists and parasitics, and idle and two-slice power from bench activity on the final netlists, each with its bad input |
