@@ -28,6 +28,7 @@ proc driver_of {net} {
 set moves {}
 set stale {}
 set bypass {}
+set gates {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![regexp {^(rd_|wr_|snp_|ts_|ahb_)} $name]} continue
@@ -45,8 +46,11 @@ foreach bterm [$block getBTerms] {
       set cell [driver_of [[$cell findITerm A] getNet]]
     }
     if {$cell eq "NULL"} continue
-    lappend moves [list $cell $x $y]
-    if {[is_register $cell]} continue
+    if {[is_register $cell]} {
+      lappend moves [list $cell $x $y]
+      continue
+    }
+    lappend gates [list $name $cell $x $y]
     foreach iterm [$cell getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       lappend bypass [list $cell [[$iterm getMTerm] getName]]
@@ -121,12 +125,40 @@ foreach entry $bypass {
   }
 }
 
+# A gate whose output also feeds the logic inside is copied, so that only the copy goes to the pin
+set copies 0
+foreach entry $gates {
+  lassign $entry name cell x y
+  set port_buffer [driver_of [[$block findBTerm $name] getNet]]
+  set input [$port_buffer findITerm A]
+  set net [$input getNet]
+  if {[llength [$net getITerms]] > 2} {
+    set copy [odb::dbInst_create $block [$cell getMaster] "[$cell getName]_$name"]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+    }
+    set output [odb::dbNet_create $block "[$cell getName]_$name"]
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    $input disconnect
+    $input connect $output
+    set cell $copy
+    incr copies
+  }
+  lappend moves [list $cell $x $y]
+}
+
 foreach move $moves {
   lassign $move cell x y
   $cell setLocation $x $y
   $cell setPlacementStatus PLACED
 }
-puts "ports: [llength $moves] port cells moved to their pins, [llength $stale] buffers removed, [llength $bypass] gate inputs checked"
+puts "ports: [llength $moves] port cells moved to their pins, [llength $stale] buffers removed, [llength $bypass] gate inputs checked, $copies gates copied"
 
 # REPAIR
 unset_case_analysis [get_ports scan_en]
