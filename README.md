@@ -28,7 +28,7 @@ commit is the one that holds the run's inputs.
 |---|---|---|---|---|
 | Setup, slice | slack >= 0 | -6.5 ps after global route (TNS -10.3 ps), +6.0 ps after the tree | groute-3, cts-3, Slice clock tree and hold | d0fa35d |
 | Hold, slice, FF | slack >= 0 | +3.8 ps after global route, with 918 hold buffers | groute-3 | d0fa35d |
-| Setup, top, after placement | slack >= 0 | -38.3 ps, TNS -67.9 ps (`rd_req_ready` into the sequencer; `ts_req_valid` +13.1 ps with its port cells at the pin) | place-3, Top routability | e80bf12 |
+| Setup, top, after placement | slack >= 0 | -38.3 ps, TNS -67.9 ps (`rd_req_ready` into the sequencer; `ts_req_valid` +13.1 ps with its port cells at the pin) | place-3, Top routability | c59bdcc |
 | Hold, top | slack >= 0 | not run (no top clock tree yet) | | |
 | Page rate, mixed workload | <= 72 cycles a page | 67.88 (`+test=workload`, sign-off seed) | mutants-4 | 9f32f96 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
@@ -36,7 +36,7 @@ commit is the one that holds the run's inputs.
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90% | mutants-4, ci-2 | d0fa35d |
 | Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57%, engine 98.84% and 98.21% | coverage-1 | 94030e3 |
-| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement | check_vt | e80bf12 |
+| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement | check_vt | c59bdcc |
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after placement, 56% after the tree; 153.9 x 128.25 um | check_floorplan, Slice clock tree and hold | d0fa35d |
 | Top aspect and channels | 1.6:1, <= 12 um | 657.6 x 410.9 um, 12 um, keep-out at 60% / 40% | check_floorplan | 5957f2c |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
