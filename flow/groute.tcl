@@ -6,8 +6,12 @@ set_wire_rc -clock -layer M5
 unset_case_analysis [get_ports scan_en]
 
 # CAPACITY
-# A quarter of each layer is held back for pin access and the detailed router's detours
-set_global_routing_layer_adjustment M2-$top_layer 0.25
+# The detailed router's violations crowd on M2 and M3, where every cell pin is reached, so those
+# layers are held back most and the wires go up to M4 to M6
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$top_layer 0.15
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/groute_congestion.rpt -verbose
 

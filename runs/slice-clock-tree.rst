@@ -101,3 +101,45 @@ The second round had reached 40% with 19,362 violations after 28 minutes when th
 written, and the run was not finished. Global routing had left M2 at 42% and M3 at 39% of their
 capacity with no overflow, so the violations come from pin access and local crowding rather
 than from a lack of tracks; the next run reports violations by region after each round.
+
+Layer shares for detailed routing
+---------------------------------
+
+The second round of the first routing ended with 6,173 violations after a further 63 minutes,
+and the third was at 6,002 after 27 minutes when the run was stopped, so the router was not
+converging in any useful time. Global routing had put 166,178 units of demand on M2 and 205,562
+on M3, against 71,105 and 52,200 on M5 and M6, with the same quarter held back on every layer.
+Every cell pin is reached from M2 and M3, so the global routes were moved up: 45% of M2, 35% of
+M3, 25% of M4 and 15% of M5 and M6 are held back now (``groute-4``, run from the database of
+``cts-3`` with this flow's global-route stage, 10 threads for the detailed route).
+
+========================= ============== ==============
+Figure                    groute-3       groute-4
+========================= ============== ==============
+M2 demand (usage)         166,178 (43%)  126,755 (46%)
+M3 demand (usage)         205,562 (38%)  183,176 (40%)
+M4 to M6 demand           264,963        332,625
+Overflow                  0              0
+Setup WNS at SS           -6.5 ps        +5.1 ps
+Hold WNS at FF            +3.8 ps        -7.6 ps
+Violations after round 0  24,437         18,476
+Of them on M2             13,617         9,906
+Round 0                   51 min (8)     36 min (10)
+========================= ============== ==============
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0    326      0    306      0     54      0
+   EOL                  0    830      0    180      0    211      0     39      0      3
+   Metal Spacing        7    378      0   1085      0    603      0    227      0     25
+   Recheck             13   2664      0   1700      0    546      0    132      0     20
+   Short                0   1342     62    446     18    451     30    191     11     58
+   eolKeepOut           0   4692      0    616      0   1002      0    192      0     15
+
+The first detailed routing of ``groute-3`` was repeated at 10 threads and gave the same 24,437
+violations after round 0 in 36 minutes, so the router is repeatable and the thread count set
+only its time. The hold miss of ``groute-4`` is a scan path inside the packer's emit buffer
+(``line[467]`` to ``line[595]/SI``, -7.6 ps at FF), whose capture clock branch slowed from 25.9
+to 52.2 ps once global routes replaced the placement estimate; the hold repair ran before the
+last incremental global route. It is for the routed database's repair.

@@ -144,8 +144,9 @@ three sources:
 
 - The write-out merge. The arbiter ORs the eight slices' 512-bit beats in one place and writes
   the result into the skid register at the spine centre, so 4,096 data wires and the addresses
-  converge on a few tens of micrometres beside the keep-out. Its nets are named in 75,382 of the
-  tile entries, against 5,513 for the return queue, the next. The plan counted 512 wires for the
+  converge on a few tens of micrometres beside the keep-out. The tiles name the arbiter's nets
+  75,382 times, the slices' ``wo_data`` nets into it 5,926 times and the return queue's, the next
+  unit, 5,513 times. The plan counted 512 wires for the
   write merge in the spine, which holds only if the beats are merged by column on their way to
   the centre: the upper and lower slice of each column first, then a chain from each end.
 - The pin tiles of the lower slices. 5,074 of the 5,141 horizontal overflow tiles over the lower
