@@ -12,9 +12,10 @@ gating at both levels.
 
 The design is **not signed off**. This checkout holds the specification, the protocol models,
 the RTL with its benches, the constraints, and the flow with every stage to GDS. The slice has
-been built through its clock tree and global routing; its first detailed routing had not
-finished when these figures were taken (51 minutes and 24,437 violations after the first
-round). The top has been placed and global-routed, with overflow left. The first full sign-off
+been built through its clock tree and global routing; its detailed routing has not yet finished
+(18,476 violations after the first round of route-4, with M2 and M3 held back most in global
+routing, against 24,437 before). The top has been placed with its port cells at their pins and
+global-routed, with overflow left by the write-out merge. The first full sign-off
 runs come next, so `signoff/pending` does not exist yet.
 
 ## Targets and results
