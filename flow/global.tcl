@@ -6,8 +6,10 @@ source flow/load.tcl
 # routability pass cannot help: its overflow lies over the slices, where the top has only M7.
 # The top is placed for wire length and repaired afterwards. Its cells fill a tenth of the
 # spine, so a low density spreads them and leaves tracks for the buses.
+# In the slice, the tree, hold and repair buffers took 10 um bins from 0.60 to 0.78 of their
+# area, while the corner over the east source buffer stayed empty, so the slice is placed at 0.50.
 if {$level eq "rce_slice"} {
-  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.50
 } else {
   global_placement -skip_initial_place -density 0.40
 }
