@@ -130,6 +130,9 @@ set copies 0
 foreach entry $gates {
   lassign $entry name cell x y
   set port_buffer [driver_of [[$block findBTerm $name] getNet]]
+  if {![is_buffer $port_buffer]} {
+    error "ports: output $name has no port buffer"
+  }
   set input [$port_buffer findITerm A]
   set net [$input getNet]
   if {[llength [$net getITerms]] > 2} {
