@@ -143,3 +143,10 @@ only its time. The hold miss of ``groute-4`` is a scan path inside the packer's 
 (``line[467]`` to ``line[595]/SI``, -7.6 ps at FF), whose capture clock branch slowed from 25.9
 to 52.2 ps once global routes replaced the placement estimate; the hold repair ran before the
 last incremental global route. It is for the routed database's repair.
+
+The cells of ``groute-4`` were counted in 10 um bins. The densest bins, in the band beside the
+packed buffer and the remap store, held 0.73 to 0.78 of their area in cells, while the corner
+over the east source buffer (x 130 to 153 um, y 85 to 128 um) held almost none: the placer's
+target of 0.60 had been met before the tree, hold and repair buffers were added. The slice is
+placed at 0.50 from now on. The next build of the slice starts from its global placement with
+that setting and with the layer shares above; neither has yet been routed together.
