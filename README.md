@@ -27,8 +27,8 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | -6.5 ps after global route (TNS -10.3 ps), +6.0 ps after the tree | groute-3, cts-3, Slice clock tree and hold | d0fa35d |
-| Hold, slice, FF | slack >= 0 | +3.8 ps after global route, with 918 hold buffers | groute-3 | d0fa35d |
+| Setup, slice | slack >= 0 | +5.1 ps after global route with M2 and M3 held back most (-6.5 ps, TNS -10.3 ps, in groute-3), +6.0 ps after the tree | groute-4, groute-3, cts-3, Slice clock tree and hold | 92131be |
+| Hold, slice, FF | slack >= 0 | -7.6 ps after global route (groute-4, a scan path inside the packer, for the routed database's repair); +3.8 ps in groute-3 with 918 hold buffers | groute-4, groute-3 | 92131be |
 | Setup, top, after placement | slack >= 0 | -38.3 ps, TNS -67.9 ps (`rd_req_ready` into the sequencer; `ts_req_valid` +13.1 ps with its port cells at the pin) | place-3, Top routability | c59bdcc |
 | Hold, top | slack >= 0 | not run (no top clock tree yet) | | |
 | Page rate, mixed workload | <= 72 cycles a page | 67.88 (`+test=workload`, sign-off seed) | mutants-4 | 9f32f96 |
