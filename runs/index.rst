@@ -20,7 +20,9 @@ estimated from placement. A figure that the run did not produce is marked "not r
    groute-3, rce_slice, global route and repair, -6.5, -10.3, +3.8, 0, not run, "10,686 with macros; 56%", Slice clock tree and hold
    route-3, rce_slice, "detailed routing, not finished", not run, not run, not run, 0, "24,437 after round 0", "10,686 with macros; 56%", Slice clock tree and hold
    groute-4, rce_slice, "global route and repair, M2 and M3 held back most", +5.1, 0, -7.6, 0, not run, "10,692 with macros; 56%", Slice clock tree and hold
-   route-4, rce_slice, "detailed routing of groute-4", not run, not run, not run, 0, "18,476 after round 0", "10,692 with macros; 56%", Slice clock tree and hold
+   route-4, rce_slice, "detailed routing of groute-4, not finished", not run, not run, not run, 0, "18,476 after round 0; 6,793 at 80% of round 1", "10,692 with macros; 56%", Slice clock tree and hold
+   place-4, rce_slice, "detailed placement, density 0.50", -30.2, -99.4, not run, not run, not run, "10,123 with macros; 53%", Slice clock tree and hold
+   cts-4, rce_slice, "clock tree and repair, 1,011 hold buffers", +5.2, 0, +3.9, not run, not run, "10,653 with macros; 56%", Slice clock tree and hold
    place-2, alterf_rce, detailed placement, -76.5, see record, not run, not run, not run, "171,548 with slices; 64%", Top routability
    grt-2, alterf_rce, global route of place-2 (5 rounds), not run, not run, not run, "272,088", not run, "171,548 with slices; 64%", Top routability
    place-3, alterf_rce, "detailed placement, port cells at their pins", -38.3, -67.9, not run, not run, not run, "172,071 with slices; 64%", Top routability

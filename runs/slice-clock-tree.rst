@@ -150,3 +150,9 @@ over the east source buffer (x 130 to 153 um, y 85 to 128 um) held almost none: 
 target of 0.60 had been met before the tree, hold and repair buffers were added. The slice is
 placed at 0.50 from now on. The next build of the slice starts from its global placement with
 that setting and with the layer shares above; neither has yet been routed together.
+
+Placed at 0.50 (``place-4``, ``make route-slice`` from the floorplan), the slice met its outline
+and floorplan checks (53%, SLVT 14.8%) with a worst path of -30.2 ps and TNS -99.4 ps, against
+-2.1 ps at 0.60. After its tree and repair (``cts-4``) setup was +5.2 ps at SS and hold +3.9 ps
+at FF, with 1,011 hold buffers (918 in ``cts-3``), at 56%. Its global route had not finished
+when this record was written.
