@@ -44,7 +44,8 @@ module rce_packer
   logic          emit_busy;
   logic          emit_headed;             // page checks and record done
   logic [4:0]    emit_remaining;          // packed words still to issue
-  logic [3:0]    emit_index;
+  logic [15:0]   emit_word_hot;           // packed word to gather, one-hot
+  logic [15:0]   emit_view_hot;           // layout to gather, one-hot
   encoding_t     emit_view;
   encoding_t     emit_encoding;
   line_sectors_t emit_sectors;
@@ -130,19 +131,19 @@ module rce_packer
       emit_busy <= 1'b0;
       emit_headed <= 1'b0;
       emit_remaining <= '0;
-      emit_index <= '0;
+      emit_word_hot <= 16'd1;
     end else if (line_load) begin
       emit_busy <= 1'b1;
       emit_headed <= 1'b0;
       emit_remaining <= {line_sectors, 2'b00};
-      emit_index <= '0;
+      emit_word_hot <= 16'd1;
     end else begin
       if (head_fire) begin
         emit_headed <= 1'b1;
       end
       if (issue_word) begin
         emit_remaining <= emit_remaining - 5'd1;
-        emit_index <= emit_index + 4'd1;
+        emit_word_hot <= {emit_word_hot[14:0], emit_word_hot[15]};
       end
       if (release_line) begin
         emit_busy <= 1'b0;
@@ -153,6 +154,7 @@ module rce_packer
   always_ff @(posedge clk) begin
     if (line_load) begin
       emit_view <= line_copy ? ENC_RAW : line_encoding;
+      emit_view_hot <= 16'd1 << (line_copy ? ENC_RAW : line_encoding);
       emit_encoding <= line_encoding;
       emit_sectors <= line_sectors;
       emit_line <= line_index;
@@ -279,11 +281,14 @@ module rce_packer
   end
 
   // GATHER STAGE
+  // The word and layout selects are kept one-hot, because a decode ahead of the gather's
+  // 256 select terms left no time for the 128-way byte select behind them
 
   rce_sector_gather u_gather (
     .line       (emit_data),
     .view       (emit_view),
-    .index      (emit_index),
+    .view_hot   (emit_view_hot),
+    .word_hot   (emit_word_hot),
     .operand    (word_operand),
     .subtrahend (word_subtrahend),
     .byte_cut   (word_cut)

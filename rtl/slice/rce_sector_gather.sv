@@ -4,7 +4,8 @@ module rce_sector_gather
 (
   input  logic [1023:0] line,
   input  encoding_t     view,            // layout to gather, raw for stored lines
-  input  logic [3:0]    index,           // packed word within the line
+  input  logic [15:0]   view_hot,        // the same layout, one-hot
+  input  logic [15:0]   word_hot,        // packed word within the line, one-hot
   output logic [63:0]   operand,
   output logic [63:0]   subtrahend,
   output logic [2:0]    byte_cut         // no borrow across byte j to j+1 of each half
@@ -90,19 +91,13 @@ module rce_sector_gather
     return mask;
   endfunction
 
-  logic [15:0]  view_hot;
-  logic [15:0]  index_hot;
   logic [255:0] pair_hot;
   logic [127:0] bit_column [8];           // bit j of every line byte
 
   // DECODE
   always_comb begin
-    view_hot = '0;
-    index_hot = '0;
-    view_hot[view] = 1'b1;
-    index_hot[index] = 1'b1;
     for (int code = 0; code < 16; code++) begin
-      pair_hot[16*code +: 16] = {16{view_hot[code]}} & index_hot;
+      pair_hot[16*code +: 16] = {16{view_hot[code]}} & word_hot;
     end
   end
 

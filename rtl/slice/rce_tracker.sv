@@ -330,6 +330,12 @@ module rce_tracker
   logic [ENTRIES-1:0]           cas_ready;
   logic                         request_found;
   logic [ENTRY_WIDTH-1:0]       request_index;
+  logic [ENTRIES-1:0]           request_hot;       // ts_req_entry, one-hot
+  logic [PAGE_WIDTH-1:0]        picked_page;
+  logic [CTE_WIDTH-1:0]         picked_cte;
+  logic [DIR_WIDTH-1:0]         picked_dir;
+  logic [SET_WIDTH-1:0]         picked_set;
+  logic [PAGE_SECTORS_WIDTH-1:0] picked_sectors;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -385,14 +391,32 @@ module rce_tracker
   always_ff @(posedge clk) begin
     if (request_pick_valid) begin
       ts_req_entry <= request_pick;
+      request_hot <= ENTRIES'(1) << request_pick;
+    end
+  end
+
+  // The picked entry's fields are selected by the one-hot copy of the entry, because the
+  // encoded entry's fan-out to every field bit missed the cycle
+  always_comb begin
+    picked_page = '0;
+    picked_cte = '0;
+    picked_dir = '0;
+    picked_set = '0;
+    picked_sectors = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      picked_page = picked_page | (page[e] & {PAGE_WIDTH{request_hot[e]}});
+      picked_cte = picked_cte | (cte[e] & {CTE_WIDTH{request_hot[e]}});
+      picked_dir = picked_dir | (dir[e] & {DIR_WIDTH{request_hot[e]}});
+      picked_set = picked_set | (set[e] & {SET_WIDTH{request_hot[e]}});
+      picked_sectors = picked_sectors | (sectors[e] & {PAGE_SECTORS_WIDTH{request_hot[e]}});
     end
   end
 
   always_ff @(posedge clk) begin
     if (request_state == REQUEST_PICKED) begin
-      ts_req_page <= page[ts_req_entry];
-      ts_req_old <= cte[ts_req_entry];
-      ts_req_new <= cte_pack(dir[ts_req_entry], set[ts_req_entry], cte_kind(sectors[ts_req_entry]));
+      ts_req_page <= picked_page;
+      ts_req_old <= picked_cte;
+      ts_req_new <= cte_pack(picked_dir, picked_set, cte_kind(picked_sectors));
     end
   end
 
