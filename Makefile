@@ -162,7 +162,7 @@ $(eval $(call stage,$(TOP),placed,$(TOP)/ports.odb,flow/detail.tcl,$(TOP_SDC) $(
 
 $(eval $(call stage,$(TOP),tree,$(TOP)/placed.odb,flow/alterf_rce/tree.tcl,flow/tree.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),cts,$(TOP)/tree.odb,flow/cts.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
-$(eval $(call stage,$(TOP),groute,$(TOP)/cts.odb,flow/alterf_rce/groute.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),groute,$(TOP)/cts.odb,flow/groute.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),routed,$(TOP)/groute.odb,flow/route.tcl,flow/routing.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),final,$(TOP)/routed.odb,flow/final.tcl,flow/eco.tcl flow/routing.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 

@@ -27,6 +27,9 @@ set outside [at_mean_arrival clk]
 set inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
 
 set_input_delay {*}$outside -max 4000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+
+# Inputs come from top registers in shift too, so their earliest change is that register's
+# clock-to-output at FF, as in functional mode
+set_input_delay {*}$outside -min 25 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -20,7 +20,7 @@ load_ff = 10.0
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.025, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
@@ -50,3 +50,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by location after placement"
+
+[[allow]]
+what = "constant_output"
+names = ["wo_sector_en[0]"]
+reason = "every write-out beat writes its low half, so the low sector enable is 1 by the interface's definition"

@@ -24,11 +24,12 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells, taps and SRAMs at 53% once placement repair has added its
-# buffers (about 4% of the cell area), at 1.2:1 landscape
+# The core holds cells, taps and SRAMs at 53% on the routed layout, at 1.2:1 landscape.
+# Repair, the clock tree and hold buffers grew the cell area by 13.7% from this count to the
+# routed slice (5,940.7 um2 here, 6,812.6 um2 with taps in route-7), and taps take 1%.
 set utilization 0.53
 set aspect 1.2
-set repair_growth 1.04
+set repair_growth 1.137
 set tap_share 0.01
 set core_area [expr {($cell_area * ($repair_growth + $tap_share) + $macro_area) / $utilization}]
 set row 0.27

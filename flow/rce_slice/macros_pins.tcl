@@ -53,12 +53,16 @@ tapcell -distance 25 \
   -halo_width_x 2 -halo_width_y 2
 
 # PINS
-# Every pin is on the north edge, which faces the spine. Read return comes in at the west
-# half and write-out leaves at the east half; the abort path (snoop and swap) sits at the
-# west end, toward the units at the west end of the spine, and the sequencer handshake beside
-# the clock, which is in the middle of the edge.
-set west_groups {ts_ sn_ rr_}
-set east_groups {rst_n scan_ sq_ wo_}
+# Every pin is on the north edge, which faces the spine. The package keep-out (36 um wide, its
+# centre at 60% of the top's width) stands in the spine right over the pin edge of the third
+# lower-row slice, from 0.4 w - 19.8 to 0.4 w + 16.2 um of a slice w um wide, so no pin goes
+# there or within 2 um of it. Read return comes in west of that span, which holds nothing else.
+# The clock is at the first slot east of it, close to the middle of the edge, and the abort
+# path (snoop and swap), the sequencer handshake, scan and write-out follow eastwards.
+set keepout_west [expr {0.4 * $die_width - 19.8 - 2.0}]
+set keepout_east [expr {0.4 * $die_width + 16.2 + 2.0}]
+set west_groups {rr_}
+set east_groups {ts_ sn_ rst_n sq_ scan_ wo_}
 
 proc ports_of {prefix} {
   set found {}
@@ -88,12 +92,15 @@ for {set x [expr {0.012 + 0.048 * 24}]} {$x < $die_width - 1.0} {set x [expr {$x
   if {$phase > 5.25} continue
   lappend slots [list $x M5]
 }
-set slots [lsort -real -index 0 $slots]
-
-set middle_slot 0
-foreach slot $slots {
-  if {[lindex $slot 0] >= $die_width / 2} break
-  incr middle_slot
+set west_slots {}
+set east_slots {}
+foreach slot [lsort -real -index 0 $slots] {
+  set x [lindex $slot 0]
+  if {$x < $keepout_west} {
+    lappend west_slots $slot
+  } elseif {$x > $keepout_east} {
+    lappend east_slots $slot
+  }
 }
 
 set west {}
@@ -104,9 +111,12 @@ set east {}
 foreach prefix $east_groups {
   lappend east {*}[ports_of $prefix]
 }
-if {[llength $west] > $middle_slot || [llength $east] >= [llength $slots] - $middle_slot} {
-  error "pins: [llength $west] west and [llength $east] east of the clock do not fit [llength $slots] slots"
+if {[llength $west] > [llength $west_slots] || [llength $east] >= [llength $east_slots]} {
+  error "pins: [llength $west] west and [llength $east] east pins do not fit [llength $west_slots]\
+    and [llength $east_slots] slots beside the keep-out span"
 }
+puts [format "pins: %d of %d slots west of %.1f um, %d of %d east of %.1f um" \
+  [llength $west] [llength $west_slots] $keepout_west [expr {[llength $east] + 1}] [llength $east_slots] $keepout_east]
 
 proc place_at {name slot height} {
   lassign $slot x layer
@@ -115,15 +125,16 @@ proc place_at {name slot height} {
     -pin_size [list $width 0.3] -force_to_die_boundary
 }
 
-place_at clk [lindex $slots $middle_slot] $die_height
-set index [expr {$middle_slot - [llength $west]}]
+# West pins end at the span, east pins start after the clock
+set index [expr {[llength $west_slots] - [llength $west]}]
 foreach name $west {
-  place_at $name [lindex $slots $index] $die_height
+  place_at $name [lindex $west_slots $index] $die_height
   incr index
 }
-set index [expr {$middle_slot + 1}]
+place_at clk [lindex $east_slots 0] $die_height
+set index 1
 foreach name $east {
-  place_at $name [lindex $slots $index] $die_height
+  place_at $name [lindex $east_slots $index] $die_height
   incr index
 }
 
