@@ -57,30 +57,34 @@ global_connect
 # routed again
 set cells_after [cell_states]
 set pins_after [net_pins]
+set block [ord::get_db_block]
 set touched [dict create]
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] 1
-      }
+
+proc touch_nets {inst} {
+  upvar touched touched
+  set added 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] 1
+      incr added
     }
   }
+  return $added
 }
 
 # A changed cell can take the access points of its neighbours' pins, and the router then stops
 # (DRT-1231) on a net that was not touched, so the nets of cells within 1 um of a changed cell
 # are routed again too
-set block [ord::get_db_block]
 set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set changed_boxes {}
 dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    set box [[$block findInst $name] getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
+  set inst [$block findInst $name]
+  touch_nets $inst
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
 }
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -89,13 +93,7 @@ foreach inst [$block getInsts] {
   foreach area $changed_boxes {
     lassign $area x0 y0 x1 y1
     if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-        dict set touched [$net getName] 1
-        incr neighbours
-      }
-    }
+    incr neighbours [touch_nets $inst]
     break
   }
 }
