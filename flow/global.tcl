@@ -22,20 +22,6 @@ if {$level eq "rce_slice"} {
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-
-# PORT NET NAMES
-# Where an output's net also feeds logic inside, buffer_ports leaves that net under the port's
-# own name and gives the port a new one. write_verilog then writes the old net as the port's
-# bit, which gives the port two drivers in the netlist, so the old net is renamed.
-set block [ord::get_db_block]
-foreach bterm [$block getBTerms] {
-  set net [$block findNet [$bterm getName]]
-  if {$net ne "NULL" && $net ne [$bterm getNet]} {
-    $net rename "[$bterm getName]_inside"
-    puts "ports: net [$bterm getName] renamed [$net getName]"
-  }
-}
-
 repair_design -max_wire_length 100
 repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_L/H
