@@ -37,6 +37,34 @@ set pins_before [net_pins]
 # REPAIR
 # Unchanged cells stay where they are; only new and resized cells move
 global_route -start_incremental
+
+# Every output port that switches gets a buffer of its own beside its pin, where the tree
+# stage's scan reorder joined a chain's last flop to the port's net
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {[string match TIE* $master]} continue
+  if {[string match BUF* $master] && [llength [$net getITerms]] == 1} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - round(0.5 * $dbu))}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - round(0.27 * $dbu))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_buffer_$port_buffers"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set outside [odb::dbNet_create $block "port_buffer_${port_buffers}_net"]
+  $bterm connect $outside
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $outside
+  incr port_buffers
+}
+puts "eco: $port_buffers output ports buffered"
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 2 -max_buffer_percent 5 -verbose
 set locked {}

@@ -109,17 +109,21 @@ foreach head [$block getBTerms] {
   }
   if {![llength $flops]} continue
 
-  # The load that the last flop drives towards scan_out: the port or its output buffer
-  set tail_loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      if {[llength [$output getBTerms]] && [[lindex [$output getBTerms] 0] getName] eq "scan_out\[$port\]"} {
-        lappend tail_loads $iterm
-      }
-    }
-  }
+  # The load that the last flop drives towards scan_out: the port, or the first of the buffers
+  # in front of it (repair can have put one ahead of the port's own buffer)
   set tail_port [$block findBTerm "scan_out\[$port\]"]
+  set tail_loads {}
+  set toward [$tail_port getNet]
+  while {$toward ne $net} {
+    set driver [$toward getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set input [[$driver getInst] findITerm A]
+    if {[$input getNet] eq $net} {
+      set tail_loads [list $input]
+      break
+    }
+    set toward [$input getNet]
+  }
 
   set groups {}
   foreach inst $flops {
