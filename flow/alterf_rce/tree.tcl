@@ -1,8 +1,9 @@
 # The top's clock tree: the common tree stage, with the tree builder wrapped. The builder puts
 # the slices and the clock gates on a macro tree of their own and balanced it against the
 # registers with hundreds of delay buffers in series (2.2 ns of insertion in a trial), so
-# the slices' clk pins are taken off the tree while it is built. Each slice's gate is then
-# fed from the root, its long wire to the slice is buffered, and the registers' tree is
+# the slices' clk pins are taken off the tree while it is built. The builder then balances
+# only the gated branches against the free ones. Each slice's gate is fed from the root, its
+# long wire to the slice is buffered, and the registers' tree or the slices' branches are
 # delayed until the top's registers switch with the slices' own registers, whose insertion
 # delay the slice's view gives.
 rename clock_tree_synthesis stock_clock_tree_synthesis
@@ -41,7 +42,9 @@ proc clock_tree_synthesis {args} {
     lappend slice_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
-  stock_clock_tree_synthesis -no_insertion_delay {*}$args
+  # With insertion delay off, the builder left the gated branches unbalanced: the registers
+  # spread from 694 to 937 ps (10th to 90th percentile, tree-2), and 838 to 922 ps with it on
+  stock_clock_tree_synthesis {*}$args
   foreach entry $slice_clocks {
     lassign $entry iterm net
     $iterm connect $net
@@ -272,8 +275,24 @@ proc slice_clock_branches {slice_clocks} {
     incr delays
     estimate_parasitics -placement
   }
-  puts [format "tree: slice clk pins at %.1f ps, slice insertion %.1f ps, top registers at %.1f ps after %d delay buffers" \
-    [mean_arrival $slice_pins] $insertion $mean $delays]
+
+  # The gated branches can leave the registers later than the slices' registers: the slices'
+  # branches are then delayed behind their gates
+  set slice_delays 0
+  while {$mean > [mean_arrival $slice_pins] + $insertion + 8.0} {
+    if {$slice_delays >= 80} {
+      error "tree: 80 delay buffers did not bring the slices' registers up to the top's"
+    }
+    foreach branch $branches {
+      lassign $branch pin net
+      delay_loads $net [input_loads $net] "slice_late_$slice_delays"
+      incr slice_delays
+    }
+    estimate_parasitics -placement
+    set mean [mean_arrival $flop_pins]
+  }
+  puts [format "tree: slice clk pins at %.1f ps, slice insertion %.1f ps, top registers at %.1f ps after %d and %d delay buffers" \
+    [mean_arrival $slice_pins] $insertion $mean $delays $slice_delays]
 }
 
 source flow/tree.tcl
