@@ -216,6 +216,8 @@ check-fail: $(SLICE)/global.odb $(SLICE)/placed.odb
 	INPUT=$(SLICE)/placed.odb OUTPUT=$(CASES)/bad_floorplan.odb $(OPENROAD) tests/cases/flow/slice_bad_floorplan.tcl >/dev/null
 	scripts/expect_fail.sh "not R0 against the east core edge" $(CASES)/bad_floorplan.log \
 	  env $(call check,rce_slice,$(CASES)/bad_floorplan.odb,scripts/check_floorplan.tcl)
+	scripts/expect_fail.sh "lies under the keep-out span" $(CASES)/bad_floorplan_pins.log \
+	  env $(call check,rce_slice,$(CASES)/bad_floorplan.odb,scripts/check_floorplan.tcl)
 	scripts/expect_fail.sh "check_vt: FAIL" $(CASES)/vt_heavy.log \
 	  env CHECK_DESIGN=tests/cases/flow/vt_heavy.v CHECK_TOP=vt_heavy $(OPENROAD) scripts/check_vt.tcl
 

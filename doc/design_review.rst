@@ -25,8 +25,8 @@ that cover each row.
        inside the third lower-row slice. Moved to a channel it took 10 um of a 50 um spine, and
        the grid removed a bump at the wrong site.
      - serious
-     - Landscape slices. As built, a 657.6 x 410.9 um die with a 145.4 um spine, the keep-out at
-       its nominal place in the spine 12.1 um above the lower row with 97.3 um above it, and the
+     - Landscape slices. As built, a 670.6 x 419.0 um die with a 148.1 um spine, the keep-out at
+       its nominal place in the spine 12.7 um above the lower row with 99.5 um above it, and the
        bump at that site removed.
      - ``scripts/check_floorplan.tcl``, ``signoff ir`` with the real bump map
    * - R2
@@ -34,7 +34,7 @@ that cover each row.
        needed 130 um, which gave 49.6%.
      - serious
      - Landscape outline, source buffers at the side edges, ring and remap store on the far edge.
-       As built, 153.9 x 128.25 um at 52.9%.
+       As built, 157.14 x 130.95 um at 53% after global routing (groute-6).
      - ``scripts/check_floorplan.tcl``
    * - R3
      - Write-out started only after the keep decision, so a 2 KB page of 16 raw and 16 zero

@@ -575,10 +575,13 @@ Floorplan
 Slice
 -----
 
-The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, 153.900 x
-128.250 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5, with
-``clk`` in the middle, the ``rr_``, ``sn_`` and ``ts_`` pins west of it and the ``wo_`` and ``sq_``
-pins east of it. The source buffers stand upright at the west and east edges against the far
+The slice is a rectangle of 1.2:1 (width to height) at 53% utilization on M1 to M6, 157.140 x
+130.950 um. Its pins all lie on the long north edge, which faces the spine, on M3 and M5. In
+the third lower-row slice the package keep-out stands right over that edge, so every slice
+keeps the span under it free of pins, with 2 um to spare on each side (slice-local x 41.1 to
+81.1 um). The ``rr_`` pins lie west of the span. ``clk`` takes the first place east of it, close
+to the middle of the edge, and the ``ts_``, ``sn_``, ``rst_n``, ``sq_``, ``scan_`` and ``wo_`` pins
+follow it eastwards. The source buffers stand upright at the west and east edges against the far
 (south) edge with their pins facing inward, the west one mirrored about y. The packed ring and the
 remap store stand on the far edge either side of a 12 um channel at the middle, also upright,
 with their pins turned towards the middle. We keep every macro at R0 or MY so that its M4 pins
@@ -589,13 +592,13 @@ Top
 ---
 
 The top is a rectangle of 1.6:1 on M1 to M7, with M8 and M9 for power only. For eight slices it
-is 657.612 x 410.940 um (270,200 um²).
+is 670.572 x 419.040 um (281,000 um²).
 
 - Two rows of four slices with 12 um channels. The lower row is unflipped and the upper row is
   mirrored about x, so every slice turns its pin edge to the spine.
 - From south to north: a 6 um strip for the read and write port registers, the lower row
-  (y 6 to 134.25), the spine (y 134.25 to 279.69, 145.4 um), the upper row (y 279.69 to 407.94)
-  and a 3 um margin. The slices of each row start at x = 3, 168.9, 334.8 and 500.7.
+  (y 6 to 136.95), the spine (y 136.95 to 285.09, 148.1 um), the upper row (y 285.09 to 416.04)
+  and a 3 um margin. The slices of each row start at x = 3.0, 172.2, 341.3 and 510.5.
 - The south port buses reach the spine on M7 over the lower row, the only layer that the top has
   over a slice. Their pins take every other M7 slot, so that they spread over the two middle
   slices (about 310 um) rather than crowd the M7 tracks over half that width.
@@ -608,15 +611,16 @@ is 657.612 x 410.940 um (270,200 um²).
   keep-out find M2 to M6 free of local wiring. AHB-Lite and scan pins sit on the north edge, with their registers at the head of
   the upper row's middle channel. Snoop and swap pins sit on the west edge at the spine.
 - The top's units sit in the spine: snoop and swap at the west end, and the sequencer, clock
-  root, per-slice gates and merge root at the centre (328.8, 207.0).
+  root, per-slice gates and merge root at the centre (335.3, 211.0).
 - The package keep-out (36 x 36 um) is centred at 60% of the width and 40% of the height,
-  (394.6, 164.4), so it spans x 376.6 to 412.6 and y 146.4 to 182.4. That lies in the spine,
-  12.1 um above the lower row, with 97.3 um of spine above it for the buses that bend around it.
+  (402.3, 167.6), so it spans x 384.3 to 420.3 and y 149.6 to 185.6. That lies in the spine,
+  12.7 um above the lower row, with 99.5 um of spine above it for the buses that bend around it.
   It gets a placement blockage, routing blockages on M1 to M7 and no rows, and the bump site
   inside it is removed.
-- The keep-out sits over slice-local x 41.8 to 77.8 um of the third lower-row slice's pin edge,
-  where the pin plan puts 551 pins, most of them ``rr_data``. Their wires turn east or west in
-  the 12.1 um gap on M4 and M6, which holds about 309 tracks at 70% on each side, 618 in all.
+- The keep-out sits over slice-local x 43.1 to 79.1 um of the third lower-row slice's pin edge.
+  The slice's pin plan keeps x 41.1 to 81.1 um free, so no wire has to leave a pin sideways
+  through the 12.7 um gap under the keep-out. The first pin plan put 551 pins there, and global
+  routing overflowed around the keep-out (*Top routability*).
 - The slice count stays at eight. Six slices would give a die of about 492 x 307 um whose
   keep-out, centred 123 um up, falls on the lower row (which ends at 134.25 um). Seven slices need
   the width of a row of four, so they take the eight-slice die. The counts are in *Slice count
@@ -629,9 +633,11 @@ Clock structure
 spine centre. The scan mux, the per-slice root gates (``rce_icg``, enable = sequencer enable
 register | core reset, test_enable = ``scan_en``) and the broadcast register's gate sit there.
 The sequencer's enable registers are placed beside the gates. Each slice's ``clk`` pin is at the
-middle of its pin edge, 156 to 322 um of route from the gates. The top's tree is balanced
-against the slice's insertion delay from its Liberty view and checked by flat timing of both
-levels. The fabric tree is local to the AHB slave and the queue ends at the north of the spine
+first place east of the keep-out span, close to the middle of its pin edge, 156 to 330 um of
+route from the gates. The top's tree is balanced against the slice's insertion delay from its
+Liberty view and checked by flat timing of both levels. The tree builder balances the top's
+gated branches against the free ones, and the slices' branches get delay buffers behind their
+gates until the slices' registers switch with the top's. The fabric tree is local to the AHB slave and the queue ends at the north of the spine
 centre.
 
 Inside the slice the tree is built of LVT buffers, and the clock gates that synthesis maps to RVT
@@ -666,16 +672,16 @@ Power grid
 Budgets
 =======
 
-**Slice outline.** Synthesis of the current RTL (``make synth-slice``) gives 37,894 cells,
-9,057 um² with the four macros, of which 5,185 um² are standard cells, with 9,157 flops and 184
-inferred clock gates. The plan's estimate of 26,000 cells (3,120 um²) had given 126 x 105 um.
-The flops become scan flops of the same flavour, which brings the cells to 5,941 um². Placement
-repair adds about 4% and taps 1%, and the four macros are 2 × 16.72 × 84 + 16.72 × 42 + 16.72 ×
-21.6 = 3,872 um². At 53% that is (5,941 × 1.05 + 3,872) / 0.53 = 19,075 um² of core, which at
-1.2:1 on the row and site grid is 151.308 x 126.090 um. Margins for the pins of 1.08 um at the
-north and south edges and 1.296 um at the east and west edges keep the die at 1.200:1, 153.900 x
-128.250 um. The far edge holds 67 um of macros across its 151.3 um, and the source buffers leave
-42.1 um of their side edges free towards the pin edge.
+**Slice outline.** Synthesis of the current RTL (``make synth-slice``) gives 35,398 cells,
+8,936 um² with the four macros, of which 5,063 um² are standard cells. The plan's estimate of
+26,000 cells (3,120 um²) had given 126 x 105 um. The flops become scan flops of the same
+flavour, which brings the cells to 5,822 um². In the routed slice of the previous RTL (route-7)
+repair, the clock tree and hold buffers had grown that count by 13.7% and taps took 1%, and the
+four macros are 2 × 16.72 × 84 + 16.72 × 42 + 16.72 × 21.6 = 3,872 um². At 53% that is
+(5,822 × 1.147 + 3,872) / 0.53 = 19,907 um² of core, which at 1.2:1 on the row and site grid is
+154.548 x 128.790 um. Margins for the pins of 1.08 um at the north and south edges and 1.296 um
+at the east and west edges keep the die at 1.200:1, 157.140 x 130.950 um. The first outline,
+153.9 x 128.25 um, had counted 4% of growth and ended at 56% after routing.
 
 The placed slice (``make place-slice``) gives the following at SS with an ideal clock and
 parasitics estimated from placement.
@@ -694,8 +700,8 @@ tracker area, so it uses 225 ps of its 232 ps. The edge registers are not yet he
 edge, and holding them there is the first step to win the margin back.
 
 **Slice pins.** The ports add up to 1,484 pins (688 in, 796 out), of which 1,024 are the read and
-write data. The 153.9 um edge has 4,275 tracks on M3 and 3,206 on M5, so a pin on every third
-track of either layer gives about 2,490 places.
+write data. A pin on every third track of M3 and M5, clear of the M5 straps, gives 613 places
+west of the keep-out span for the 528 ``rr_`` pins and 1,154 east of it for the other 957.
 
 **Slice port budgets.** Every slice port is registered at the slice edge, so the cycle is split
 at the pin. The external delays are set against the mean clock arrival at the slice's registers
@@ -707,7 +713,7 @@ Mode  Ports                                      Input max Input min Output max 
 ===== ========================================== ========= ========= ========== ==========
 func  every input but ``clk`` and ``scan_en``,   600 ps    25 ps     650 ps     0
       every output
-shift the same                                   4,000 ps  0         4,000 ps   0
+shift the same                                   4,000 ps  25 ps     4,000 ps   0
 ===== ========================================== ========= ========= ========== ==========
 
 At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
@@ -726,29 +732,34 @@ At SS with a 5% derate the cycle leaves 909 − 27 = 882 ps across the boundary.
   wire with repeaters and setup. The longest such wire runs from the ``ts_`` pins of the east
   slices (x about 540 um) to the swap unit at the west end of the spine, about 600 um.
 - A minimum of 25 ps at the inputs is the clock-to-output of the top's register at FF (about
-  30 ps for a scan flop), which every input sees before its wire. With a minimum of 0 the slice
+  30 ps for a scan flop), which every input sees before its wire, in shift as in functional
+  mode, because the top's registers drive every slice input in both. With a minimum of 0 the slice
   packed some 700 hold buffers into the west part of its pin edge, and global routing
   overflowed there. A minimum of 0 at the outputs asks the slice for a clock-to-output above the
   8 ps hold uncertainty.
 
-**Top outline.** Four slices and three channels are 4 × 153.9 + 3 × 12 = 651.6 um, plus 3 um
-at each side, 657.612 um on the site grid. At 1.6:1 the height is 410.94 um on the row grid,
-which leaves 410.94 − 2 × 128.25 − 6 − 3 = 145.4 um of spine. The floorplan stage of ``make
+**Top outline.** Four slices and three channels are 4 × 157.14 + 3 × 12 = 664.56 um, plus 3 um
+at each side, 670.572 um on the site grid. At 1.6:1 the height is 419.04 um on the row grid,
+which leaves 419.04 − 2 × 130.95 − 6 − 3 = 148.1 um of spine. The floorplan stage of ``make
 place-top`` builds this die from the placed slice's abstract, and the top's own first synthesis
 (``make synth-top``, slices as black boxes) gave 42,416 cells.
 
-**Keep-out.** The keep-out's centre at 60% and 40% of the die is (394.6, 164.4) um, so its lower
-edge at y 146.38 lies 146.38 − (6 + 128.25) = 12.1 um above the lower row and its upper edge
-leaves (410.94 − 3 − 128.25) − 182.38 = 97.3 um of spine above it.
+**Keep-out.** The keep-out's centre at 60% and 40% of the die is (402.3, 167.6) um, so its lower
+edge at y 149.62 lies 149.62 − (6 + 130.95) = 12.7 um above the lower row and its upper edge
+leaves (419.04 − 3 − 130.95) − 185.62 = 99.5 um of spine above it. In a slice w um wide, the
+third slice starts at 3 + 2 (w + 12) and the keep-out at 0.6 (4 w + 42) − 18, which puts it at
+slice-local x 0.4 w − 19.8 to 0.4 w + 16.2.
 
 **Spine wires.** The buses that pass above the keep-out are those of the four slices whose pins
-lie east of it (the write, sequencer and completion pins of the third and fourth slice of each
-row, and the swap pins of the fourth). They are the read broadcast (about 530 wires), the write
-beats (548 wires, once they are ORed into one beat east of the keep-out), two swap buses (2 ×
-200, because the swap unit takes each slice's request on its own bus), the snoop broadcast (37)
-and the sequencer, completion, clock, scan and reset wires (about 380), about 1,900 wires. M4
-(48 nm pitch) and M6 (64 nm) give 36.5 tracks a um, 25.5 at 70%, so they need about 75 um of the
-97.3 um, which leaves about 22 um.
+lie east of it (the write, sequencer, completion and swap pins of the third and fourth slice of
+each row). They are the read broadcast (about 530 wires), the write beats (548 wires, once they
+are ORed into one beat east of the keep-out), four swap buses (4 × 203, because the swap unit
+takes each slice's request on its own bus), the snoop broadcast (37) and the sequencer,
+completion, clock, scan and reset wires (about 380), about 2,300 wires. M4 (48 nm pitch) and M6
+(64 nm) give 36.5 tracks a um, 25.5 at 70%, so they need about 90 um of the 99.5 um, which
+leaves about 9 um. The first pin plan kept the third slices' swap pins west of the keep-out and
+needed about 75 um. With the swap and sequencer pins west of the span and the read return pins
+east of it, only the fourth slices' swap and sequencer buses would cross, about 1,800 wires.
 
 **IR drop.** The requirement is 3% per rail at 1.25 times full-load power, shared as 0.75% in the
 slice and 2.25% in the top because the drops add. The slice's current runs a few um from the

@@ -249,8 +249,19 @@ proc check_layers {signal_top} {
 # ---------------------------------------------------------------------------
 if {$level eq "rce_slice"} {
   # OUTLINE
-  if {$utilization < 51.0 || $utilization > 55.0} {
-    fail [format "utilization %.1f%% is outside 53%% +- 2" $utilization]
+  # The 53% is met on the routed slice. Before routing the tree, repair and hold buffers are
+  # still to come, about 3 points (route-7: 53% placed, 56% routed), so a placed slice may sit
+  # that much lower.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  set lowest [expr {$routed ? 51.0 : 48.0}]
+  if {$utilization < $lowest || $utilization > 55.0} {
+    fail [format "utilization %.1f%% is outside %.0f%% to 55%%" $utilization $lowest]
   }
   if {![near $aspect 1.2 0.012]} {
     fail [format "aspect %.3f:1, expected 1.2:1 landscape" $aspect]
@@ -294,9 +305,15 @@ if {$level eq "rce_slice"} {
   }
 
   # PINS
+  # The keep-out stands over x 0.4 w - 19.8 to 0.4 w + 16.2 um of the third lower-row slice's
+  # pin edge: no pin within 2 um of that span. The read return pins lie west of it, clk at the
+  # first place east of it, near the middle of the edge, and every other pin east of clk.
+  set width [expr {[$die xMax] - [$die xMin]}]
+  set span_west [expr {[$die xMin] + (0.4 * $width / $dbu - 21.8) * $dbu}]
+  set span_east [expr {[$die xMin] + (0.4 * $width / $dbu + 18.2) * $dbu}]
   set clock_x [pin_x [$block findBTerm clk]]
-  if {abs($clock_x - ([$die xMin] + [$die xMax]) / 2) > 1.0 * $dbu} {
-    fail "clk is not in the middle of the pin edge"
+  if {$clock_x <= $span_east || abs($clock_x - ([$die xMin] + [$die xMax]) / 2) > 0.03 * $width} {
+    fail "clk is not east of the keep-out span near the middle of the pin edge"
   }
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -307,10 +324,14 @@ if {$level eq "rce_slice"} {
     if {[pin_layer $bterm] ni {M3 M5}} {
       fail "pin $name is on [pin_layer $bterm], not M3 or M5"
     }
-    if {[regexp {^(rr_|sn_|ts_)} $name] && [pin_x $bterm] > $clock_x} {
+    set x [pin_x $bterm]
+    if {$x >= $span_west && $x <= $span_east} {
+      fail "pin $name lies under the keep-out span"
+    }
+    if {[string match rr_* $name] && $x > $clock_x} {
       fail "pin $name lies east of clk"
     }
-    if {[regexp {^(wo_|sq_)} $name] && [pin_x $bterm] < $clock_x} {
+    if {![string match rr_* $name] && $name ne "clk" && $x < $clock_x} {
       fail "pin $name lies west of clk"
     }
   }
