@@ -31,6 +31,9 @@ estimated from placement. A figure that the run did not produce is marked "not r
    route-6, rce_slice, "detailed routing of groute-5 (12 threads), running when recorded", not run, not run, not run, 0, "16,637 after round 0, as route-5", "10,685 with macros; 56%", Slice clock tree and hold
    route-7, rce_slice, "detailed routing of groute-5 (12 threads), fill", "-72.4 (extracted, before the ECO)", "-1,226.3", +0.4, 0, "0 after round 9, 3 h 4 min; antennas 0", "10,685 with macros; 56%", Slice clock tree and hold
    final-1, rce_slice, "ECO on route-7, stopped in detailed routing (DRT-1231)", "+2.3 (before rerouting)", 0, "+2.0 (before rerouting)", 0, "1,693 after round 0, 852 after round 1", not written, Slice clock tree and hold
+   final-2, rce_slice, "ECO on route-7 with neighbours' nets rerouted, stopped at the session's end", not run, not run, not run, 0, "7,969 after round 0", not written, Slice clock tree and hold
+   signoff-r7, rce_slice, "full sign-off run on route-7 without the ECO", -72.4, "-1,223", "-26.9 (shift, inputs)", 0, "0 (DRC on 42 of 208 windows)", "6,742 cells, 3,872 macros; 56.0%", "Slice sign-off, first full run"
+   groute-6, rce_slice, "one-hot gather and swap selects, outline at measured growth, pins clear of the keep-out, 20 ps margin", +20.1, 0, +4.0, 0, not run, "10,624 with macros; 53%", "Slice sign-off, first full run"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -44,6 +47,9 @@ estimated from placement. A figure that the run did not produce is marked "not r
    place-7, alterf_rce, "detailed placement, write port acceptance registered", +1.1, 0, not run, not run, not run, "172,842 with slices; 65%", Top routability
    tree-2, alterf_rce, "clock tree of place-7, slice branches balanced", not run, not run, not run, not run, not run, "slice pins 535.8 to 544.2 ps, top registers 693.6 to 936.5 ps (10th to 90th percentile)", Top routability
    cts-2, alterf_rce, "clock-tree repair of tree-2, stopped in legalization", -200.6, "-1,547.9 after repair", "-254.2 before 18,082 hold buffers", not run, not run, not written, Top routability
+   tree-3, alterf_rce, "clock tree of place-7, builder's insertion delay on (237 delay buffers)", not run, not run, not run, not run, not run, "top registers 838 to 922 ps (10th to 90th percentile), median 873 ps", Top routability
+   tree-4, alterf_rce, "as tree-3, slices' branches delayed to the registers", not run, not run, not run, not run, not run, "slice pins 602.6 ps + 270.2 ps insertion, top registers 879.2 ps (mean)", Top routability
+   tree-5 and tree-6, alterf_rce, "as tree-4 with a per-register port balance (not kept)", not run, not run, not run, not run, not run, "port registers spread to 864 to 2,694 ps and 813 to 1,057 ps", Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 

@@ -307,3 +307,40 @@ register for ``rd_ret_meta``, for which it inserted 18,082 hold buffers. Balanci
 alone did not change the hold picture: the misses sit between the top's own registers, where the
 gated branches spread, and at the south ports, whose registers switch at about 946 ps against
 budgets that are taken from the mean arrival. Both are the next work on the top's tree.
+
+Gated branches
+--------------
+
+The wrapper had called the tree builder with ``-no_insertion_delay``, because with the slices on
+the tree its insertion-delay handling had strung hundreds of delay buffers in series. With the
+slices' ``clk`` pins taken off, that handling has only the gated branches left to balance, so the
+flag was dropped. On ``place-7`` the builder then inserted 237 delay buffers (``tree-3``)::
+
+    [INFO CTS-0033] Balancing latency for clock core_clk
+    [INFO CTS-0036]  inserted 233 delay buffers
+
+============================== ===================== =====================
+Top registers (core clock, ps)  tree-2                tree-3
+============================== ===================== =====================
+minimum                         633.7                 818
+10th percentile                 693.6                 838
+median                          821.4                 873
+90th percentile                 936.5                 922
+maximum                         948.7                 982
+============================== ===================== =====================
+
+The return queue, which had been the late group at a median of 936 ps, now sits at 854 ps with
+the rest. The registers' mean, 879.2 ps, was by then later than the slices' registers (pins
+587.5 ps plus 270.2 ps of insertion), so the stage now delays every slice's branch behind its
+gate until the two meet: ``tree-4`` put 8 buffers there and moved the pins to 602.6 ps.
+
+The port registers (1,392 on core-clock port paths) lay between 852 and 875 ps (10th to 90th
+percentile) around a mean of 868 ps in ``tree-3``, but a few groups stood outside the 45 ps that
+sign-off allows around that mean: the snoop port registers at 931 to 948 ps, the reset
+synchronizer behind the output valids at 962 ps, and some write-out registers down to 752 ps.
+Two trials (``tree-5``, ``tree-6``) gave each early port register its own delay buffer and each
+late one its clock one buffer nearer the root, judged against the mean of all of them each
+round. Both diverged (port registers spread over 864 to 2,694 ps, then 813 to 1,057 ps),
+because every change moved the mean that the next round was judged against, and a buffer beside
+the leaf's driver overshot. That step is not kept. The outliers are still open for the top's
+tree, now that the bulk of the registers switch within about 85 ps.
