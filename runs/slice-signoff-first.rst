@@ -66,5 +66,10 @@ listed under ``[[allow]]`` with that reason.
 **Record.** ``runs/signoff.csv`` had no row for the slice. It gets one from a full run with
 ``--record`` on the next final slice.
 
-The port buffer check also found ``scan_out[2]`` meeting logic with no buffer between.
-That one is not understood yet and stays open.
+**Port buffers.** ``scan_out[2]`` met logic with no buffer between. The tree stage lays each
+chain again leaf by leaf and looked for the chain's port buffer only on the last flop's own net.
+Where repair had put another buffer ahead of it, the walk found none and joined the new last flop
+to the port's net, and the buffers were then removed as driving nothing. In groute-6 the same
+happened to ``scan_out[0]``, ``[1]`` and ``[3]``. The walk now goes back from the port through
+buffers to the last flop's net, and the final stage's ECO gives every switching output port that
+has lost its buffer one of its own (a trial on groute-6 buffered exactly those three).
