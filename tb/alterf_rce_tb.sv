@@ -1041,6 +1041,7 @@ module alterf_rce_tb;
   bit software_on = 0;
   bit software_busy = 0;
   bit polling = 1;
+  int pops_allowed = 0;                 // records read while polling is off
   bit refusals_expected = 0;
 
   initial begin
@@ -1060,7 +1061,7 @@ module alterf_rce_tb;
         queued = int'(status[12:8]);
 
         // COMPLETIONS
-        while (polling && status[3] && software_on) begin
+        while ((polling || pops_allowed > 0) && status[3] && software_on) begin
           high_op = make_op(1'b0, REG_CPL_HI);
           low_op = make_op(1'b0, REG_CPL_LO);
           ahb_queue.push_back(high_op);
@@ -1073,6 +1074,7 @@ module alterf_rce_tb;
             break;
           end
           take_completion(result_data[low_op.tag], result_data[high_op.tag]);
+          if (pops_allowed > 0) pops_allowed--;
           ahb_write(REG_CPL_POP, $urandom(), error);
           if (error && !refusals_expected) fail("CPL_POP gave ERROR");
         end
@@ -1768,6 +1770,8 @@ module alterf_rce_tb;
     bit error;
     int refused;
     int held_count;
+    int behind[$];
+    bit slices_used[int];
     burst_percent = 2;
     set_slice_enable('0);
     expect_read(REG_CPL_LO, 32'h0);
@@ -1822,10 +1826,18 @@ module alterf_rce_tb;
     wait_all_done();
     write_stall_percent = 10;
 
-    // Completions left unread until every slice holds all the pages that its entries allow, then read
+    // Completions left unread until every slice holds all the pages that its entries allow (1 KB
+    // pages, with 2 KB ones queued behind). One record a slice is then read, so that each slice takes
+    // a 2 KB page, and the rest are read once those pages have ended. A record held in a slice must
+    // keep its own sector count while later pages of that slice end.
     $display("%0d: %s", cycle, "Every tracker entry in use");
     polling = 0;
-    queue_jobs(16 + 14 * SLICES + 16, PROFILE_1K);
+    queue_jobs(16 + 15 * SLICES, PROFILE_1K);
+    behind.delete();
+    for (int k = 0; k < SLICES; k++) begin
+      behind.push_back(new_job(PROFILE_2K));
+      push_queue.push_back(behind[k]);
+    end
     held_count = -1;
     for (int tries = 0; tries < 100; tries++) begin
       wait_core_cycles(600);
@@ -1833,13 +1845,23 @@ module alterf_rce_tb;
       if (!error && value[20:16] == 5'd16 && int'(value[12:8]) == held_count && push_queue.size() == 0) break;
       held_count = error ? -1 : int'(value[12:8]);
     end
-    $display("entries full: STATUS %h, %0d jobs taken", value, 16 + 14 * SLICES + 16 - int'(value[12:8]));
+    $display("entries full: STATUS %h, %0d jobs taken", value, 16 + 16 * SLICES - int'(value[12:8]));
     if (value[20:16] != 5'd16 || push_queue.size() != 0) fail($sformatf("engine never filled: STATUS %h", value));
     core_register_read(REG_ENGINE_STATUS, value);
     if (value[SLICES-1:0] != ALL_SLICES) fail($sformatf("slices idle with their completions held: %b", value[SLICES-1:0]));
+    pops_allowed = SLICES;
+    for (int tries = 0; tries < 60 && !all_written(behind); tries++) wait_core_cycles(100);
+    if (!all_written(behind)) fail("2 KB pages queued behind the held records never wrote their directories");
     polling = 1;
     wait_all_done();
+    foreach (behind[k]) slices_used[jobs[behind[k]].slice] = 1;
+    if (slices_used.size() != SLICES) fail($sformatf("2 KB pages queued behind ran on %0d slices", slices_used.size()));
   endtask
+
+  function automatic bit all_written(int list[$]);
+    foreach (list[i]) if (!jobs[list[i]].directory_written) return 0;
+    return 1;
+  endfunction
 
   // A last line of zeros, stored raw, gives a page end with no words behind it.
   function automatic void zero_last_line(int j);
