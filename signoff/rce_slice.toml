@@ -1,10 +1,14 @@
 include = "signoff/rce_slice.limits.toml"
 design = "designs/rce_slice.json"
 
+# The build folder can be set for a run (-D build=...), as make's SLICE can
+[vars]
+build = "build/rce_slice"
+
 [files]
-synth = "build/rce_slice/synth.v"
-odb = "build/rce_slice/final.odb"
-gds = "build/rce_slice/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # Slice port budgets: every slice pin is registered at the slice edge, so the top keeps 650 ps
 # for outputs and 600 ps for inputs, whose valids enable clock gates. An input changes no
