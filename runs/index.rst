@@ -34,6 +34,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    final-2, rce_slice, "ECO on route-7 with neighbours' nets rerouted, stopped at the session's end", not run, not run, not run, 0, "7,969 after round 0", not written, Slice clock tree and hold
    signoff-r7, rce_slice, "full sign-off run on route-7 without the ECO", -72.4, "-1,223", "-26.9 (shift, inputs)", 0, "0 (DRC on 42 of 208 windows)", "6,742 cells, 3,872 macros; 56.0%", "Slice sign-off, first full run"
    groute-6, rce_slice, "one-hot gather and swap selects, outline at measured growth, pins clear of the keep-out, 20 ps margin", +20.1, 0, +4.0, 0, not run, "10,624 with macros; 53%", "Slice sign-off, first full run"
+   route-8, rce_slice, "detailed routing of groute-6 (12 threads), running when recorded", not run, not run, not run, 0, "16,751 after round 0, 2,728, 2,107, 212, 40 after round 4", "10,624 with macros; 53%", "Slice sign-off, first full run"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -50,6 +51,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-3, alterf_rce, "clock tree of place-7, builder's insertion delay on (237 delay buffers)", not run, not run, not run, not run, not run, "top registers 838 to 922 ps (10th to 90th percentile), median 873 ps", Top routability
    tree-4, alterf_rce, "as tree-3, slices' branches delayed to the registers", not run, not run, not run, not run, not run, "slice pins 602.6 ps + 270.2 ps insertion, top registers 879.2 ps (mean)", Top routability
    tree-5 and tree-6, alterf_rce, "as tree-4 with a per-register port balance (not kept)", not run, not run, not run, not run, not run, "port registers spread to 864 to 2,694 ps and 813 to 1,057 ps", Top routability
+   place-8, alterf_rce, "detailed placement on groute-6's slice (views from its clock tree)", -2.4, -2.4, not run, not run, not run, "179,859 with slices; 65%", Top routability
+   tree-7, alterf_rce, "clock tree of place-8", not run, not run, not run, not run, not run, "slice pins 609.5 ps + 268.9 ps insertion, top registers 876.5 ps (mean); port registers 852 to 874 ps (10th to 90th percentile)", Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
@@ -79,3 +82,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-6, both, .ci/run from a clean clone, "stopped after 4 minutes", "replaced by ci-7, which holds the density change", 
    ci-7, both, .ci/run from a clean clone, passed, "17 min 10 s, slice placed at density 0.50", 
    ci-8, both, .ci/run from a clean clone, passed, "18 min 21 s, with the merge by column, while the slice routed beside it", 
+   ci-9, both, .ci/run from a clean clone, passed, "41 min 15 s beside a 12-thread route; mutants slice 96.7% and 90%, engine 86.7% and 90%", Later survivors

@@ -12,11 +12,13 @@ gating at both levels.
 
 The design is **not signed off**. This checkout holds the specification, the protocol models,
 the RTL with its benches, the constraints, and the flow with every stage to GDS. The slice has
-been routed with no violation left (route-7); its final stage, which repairs the last timing
-misses on the routed database, was running when this was written, so no full sign-off run has
-been made yet and `signoff/pending` does not exist. The top has been placed with its write
-acceptance registered at the port (place-7, timing met at placement) and taken through its clock
-tree; its hold repair after the tree still needs about 18,000 buffers, so it has not been routed.
+had one full sign-off run (signoff-r7, on route-7 without its ECO), whose misses stand in
+`signoff/pending`: most came from one netlist-naming fault of the flow, now mended, and the rest
+from setup, slew and shift hold, which the RTL and the flow now address. The slice of the current
+RTL, on a new outline with its pins clear of the span under the package keep-out, met timing at
+global route (groute-6) and was being routed when this was written. The top has been placed on
+that slice (timing within 2.4 ps) and its clock tree now balances the gated branches; it has not
+been routed.
 
 ## Targets and results
 
@@ -27,29 +29,30 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | -72.4 ps on 52 endpoints after routing, on extracted parasitics before the ECO (+5.2 ps after global route) | route-7, groute-5, Slice clock tree and hold | ad8db9b |
-| Hold, slice, FF | slack >= 0 | +0.4 ps after routing, before the ECO (+4.0 ps after global route) | route-7, groute-5 | ad8db9b |
+| Setup, slice | slack >= 0 | +20.1 ps after global route (groute-6); the previous RTL gave -72.4 ps in sign-off after routing (45 endpoints) | groute-6, signoff-r7, Slice sign-off, first full run | 725b67b, ad8db9b |
+| Hold, slice | slack >= 0 | +4.0 ps after global route (groute-6); sign-off on route-7: -26.9 ps in shift at the inputs, -1.9 ps in func at SS | groute-6, signoff-r7 | 725b67b, ad8db9b |
+| Slew, slice | Liberty's limits | 148 pins over 320 ps at SS in sign-off (route-7) | signoff-r7 | ad8db9b |
+| DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
 | Setup, top, after placement | slack >= 0 | +1.1 ps, TNS 0 (the write port's acceptance registered beside the port) | place-7, Top routability | e920cb1 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
+| Top clock tree | port registers within 45 ps of their mean | registers 838 to 922 ps (10th to 90th percentile, was 694 to 937); port registers 852 to 874 ps, with the snoop port registers 76 ps late and a few write-out ones early | tree-3, Top routability | 077c6aa |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
-| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90% | mutants-4, ci-2 | d0fa35d |
+| Mutants, both levels | 85% all, 70% control | engine 86.7% and 90%, slice 96.7% and 90%; of the nine survivors one is now caught and eight are argued equivalent | ci-9, Later survivors | 6d0864d, be54693 |
 | Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57% (coverage-1), engine 98.85% and 98.22% (coverage-2) | coverage-1, coverage-2 | 94030e3, d321165 |
 | SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement (place-3) | check_vt | c59bdcc |
-| Slice utilization and aspect | 53%, 1.2:1 | 53% after placement, 56% after the tree; 153.9 x 128.25 um | check_floorplan, Slice clock tree and hold | d0fa35d |
-| Top aspect and channels | 1.6:1, <= 12 um | 657.6 x 410.9 um, 12 um, keep-out at 60% / 40% | check_floorplan | 5957f2c |
+| Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
+| Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | not run | | |
 | Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: the slice's final stage (ECO), GDS, views and its first full sign-off run; the top's
-tree (the spread of its gated branches, and the south port registers against their budgets),
-its routing and sign-off; the slice's pins, which are to keep clear of the span under the
-package keep-out at the top; the slice's outline at RTL freeze (56% against 53%); IR; power on
-the routed netlists.
+Open: the new slice's detailed routing, ECO, GDS, views and full sign-off run; the top's port
+registers (a few groups outside 45 ps of their mean), its repair, routing and sign-off; IR and
+power on the routed netlists; RTL freeze.
 
 ## Using the repository
 
@@ -60,7 +63,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (18 min 21 s in run ci-8) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (18 min 21 s in run ci-8, 41 min in ci-9 beside a 12-thread route) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
