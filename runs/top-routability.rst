@@ -344,3 +344,25 @@ round. Both diverged (port registers spread over 864 to 2,694 ps, then 813 to 1,
 because every change moved the mean that the next round was judged against, and a buffer beside
 the leaf's driver overshot. That step is not kept. The outliers are still open for the top's
 tree, now that the bulk of the registers switch within about 85 ps.
+
+The new slice
+-------------
+
+The slice of the one-hot RTL has a new outline (157.14 x 130.95 um) and keeps its pins clear of
+the span under the keep-out, so the top was placed again on it, with the slice's views taken from
+its clock tree (``place-8``: WNS -2.4 ps, 179,859 um2, 65%, die 670.572 x 419.040 um). Its tree
+(``tree-7``) needed no delay behind the slices' gates: slice pins at 609.5 ps plus 268.9 ps of
+insertion against the top's registers at 876.5 ps. The port registers lay between 852 and 874 ps
+(10th to 90th percentile), with the same outliers as in ``tree-3``: the snoop port registers at
+938 ps and two write-out and sequencer registers at 702 and 774 ps.
+
+Two paths stand out at the tree, both for the next work on the top:
+
+- The worst, -548.2 ps before repair, runs from a register named ``u_wo_arbiter/wr_data[352]``
+  through 701 ps of buffered wire to the swap unit's answer valid for the eighth slice. The
+  register drives both, which points to two registers that synthesis found equal and merged,
+  one of them at the south write port and the other beside the swap unit.
+- The repair stage (``cts-3``, stopped by hand in its setup repair) could not move the worst
+  endpoint from -266.9 ps, the enable of a clock gate in the write-out arbiter, whose clock
+  arrives with the tree's first levels while the register that drives the enable switches at
+  the leaves.
