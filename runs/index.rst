@@ -53,6 +53,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-5 and tree-6, alterf_rce, "as tree-4 with a per-register port balance (not kept)", not run, not run, not run, not run, not run, "port registers spread to 864 to 2,694 ps and 813 to 1,057 ps", Top routability
    place-8, alterf_rce, "detailed placement on groute-6's slice (views from its clock tree)", -2.4, -2.4, not run, not run, not run, "179,859 with slices; 65%", Top routability
    tree-7, alterf_rce, "clock tree of place-8", not run, not run, not run, not run, not run, "slice pins 609.5 ps + 268.9 ps insertion, top registers 876.5 ps (mean); port registers 852 to 874 ps (10th to 90th percentile)", Top routability
+   cts-3, alterf_rce, "clock-tree repair of tree-7, stopped by hand in its setup repair", -266.9, "-19,580.6 (start points) after 1,310 passes", not run, not run, not run, not written, Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
