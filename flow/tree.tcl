@@ -110,18 +110,18 @@ foreach head [$block getBTerms] {
   if {![llength $flops]} continue
 
   # The load that the last flop drives towards scan_out: the port, or the first of the buffers
-  # in front of it (repair can have put one ahead of the port's own buffer)
+  # that lead to the port and to nothing else. Repair can have put a buffer ahead of the port's
+  # own one, and one that also feeds logic must stay with the old last flop.
   set tail_port [$block findBTerm "scan_out\[$port\]"]
   set tail_loads {}
   set toward [$tail_port getNet]
   while {$toward ne $net} {
     set driver [$toward getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    set sinks [expr {[llength [$toward getITerms]] - 1 + [llength [$toward getBTerms]]}]
+    if {$sinks != 1} break
     set input [[$driver getInst] findITerm A]
-    if {[$input getNet] eq $net} {
-      set tail_loads [list $input]
-      break
-    }
+    set tail_loads [list $input]
     set toward [$input getNet]
   }
 
