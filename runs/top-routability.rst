@@ -358,10 +358,14 @@ insertion against the top's registers at 876.5 ps. The port registers lay betwee
 
 Two paths stand out at the tree, both for the next work on the top:
 
-- The worst, -548.2 ps before repair, runs from a register named ``u_wo_arbiter/wr_data[352]``
-  through 701 ps of buffered wire to the swap unit's answer valid for the eighth slice. The
-  register drives both, which points to two registers that synthesis found equal and merged,
-  one of them at the south write port and the other beside the swap unit.
+- The worst, -548.2 ps before repair, ran from a write-out register, ``wr_data[352]``, through
+  701 ps of buffered wire to the swap unit's answer valid for the eighth slice. In ``place-8`` that
+  wire is driven by the swap unit's own answer register; the tree stage's scan reorder had moved
+  it. Its new walk from ``scan_out`` back to the chain's last flop took every buffer on the way,
+  and here repair had buffered the last flop's net as a tree that fed the answer valid as well.
+  The walk now stops at a net with more than one sink. Run on ``place-8`` and on the slice's placed
+  database, the scan order then left the source of every functional input as it was (0 of
+  124,003 and of 80,615 changed); with the faulty walk the swap unit's input had moved.
 - The repair stage (``cts-3``, stopped by hand in its setup repair) could not move the worst
   endpoint from -266.9 ps, the enable of a clock gate in the write-out arbiter, whose clock
   arrives with the tree's first levels while the register that drives the enable switches at
