@@ -40,7 +40,7 @@ commit is the one that holds the run's inputs.
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
-| Mutants, both levels | 85% all, 70% control | engine 86.7% and 90%, slice 96.7% and 90%; of the nine survivors one is now caught and eight are argued equivalent | ci-9, Later survivors | 6d0864d, be54693 |
+| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10 drew one new slice survivor (the write-out's directory_active reset value) | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57% (coverage-1), engine 98.85% and 98.22% (coverage-2) | coverage-1, coverage-2 | 94030e3, d321165 |
 | SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement (place-3) | check_vt | c59bdcc |
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
@@ -63,7 +63,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (18 min 21 s in run ci-8, 41 min in ci-9 beside a 12-thread route) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (19 min 53 s in run ci-10) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
