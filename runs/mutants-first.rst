@@ -90,6 +90,8 @@ stuck at 1
 to 1
 ``rce_readin.sv:264``, meta write of buffer 1     engine equivalent every stray write is overwritten
 line 11 (slice 5) stuck at 1                                        before the encoder takes the page
+``rce_writeout.sv:186``, ``directory_active``     slice  equivalent set anyway whenever a directory
+cleared to 1 (run ``ci-10``)                                        word arrives
 ================================================= ====== ========== ==================================
 
 Why the eight others cannot be seen:
@@ -142,7 +144,24 @@ rce_slice  6 of 6 (unchanged)    1.4 s             not run
 alterf_rce 16 of 16              7.3 s             23,890 to 25,122
 ========== ===================== ================= =================
 
-The full mutant check was not rerun, so the bars are not remeasured. Only the write-out mutant is
-proved equivalent. The two packer mutants rest on the reasoning above and the monitor, and the
+Run ``ci-10`` drew one more slice survivor, which leaves the write-out's ``directory_active`` set
+after the last directory word. The flag is read only together with ``dir_word_valid``. The remap
+store raises that signal only for the eight words that follow a ``dir_start``, and the flag is set
+from the cycle after ``dir_start`` up to the eighth word, so a flag left set gates nothing more.
+Earlier sign-off runs (``signoff-r7``) proved the mutant equivalent and replaced it, but in
+``ci-10`` its proof was left undecided. We proved it again with SymbiYosys (k-induction, depth 20,
+not kept) on a miter of the write-out and its mutant that share one remap store, with the SRAM data
+left free. The outputs and all registers but the flag stay equal in the two copies. The slice bench
+built with the mutated write-out passes its three runs with the same output as on the real RTL,
+and the bench is unchanged.
+
+.. code-block:: text
+
+   signoff run signoff/rce_slice.toml --only design,bench
+   bench/build.log.cmd and bench/run.test=*.log.cmd, rce_writeout.sv swapped for the mutated copy
+   sby -f miter.sby prove
+
+The full mutant check was not rerun, so the bars are not remeasured. Only the two write-out mutants
+are proved equivalent. The two packer mutants rest on the reasoning above and the monitor, and the
 ``rce_readin``, ``rce_reg_handshake``, ``rce_clock_reset`` and ``rce_sequencer`` mutants on the
 reasoning and the CI netlist runs alone.

@@ -40,7 +40,7 @@ commit is the one that holds the run's inputs.
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
-| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10 drew one new slice survivor (the write-out's directory_active reset value) | ci-10, Later survivors | 7909459 |
+| Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57% (coverage-1), engine 98.85% and 98.22% (coverage-2) | coverage-1, coverage-2 | 94030e3, d321165 |
 | SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement (place-3) | check_vt | c59bdcc |
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
