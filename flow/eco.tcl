@@ -41,6 +41,8 @@ global_route -start_incremental
 # Every output port that switches gets a buffer of its own beside its pin, where the tree
 # stage's scan reorder joined a chain's last flop to the port's net
 set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
@@ -51,8 +53,6 @@ foreach bterm [$block getBTerms] {
   if {[string match TIE* $master]} continue
   if {[string match BUF* $master] && [llength [$net getITerms]] == 1} continue
   set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set dbu [$block getDbUnitsPerMicron]
   set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - round(0.5 * $dbu))}]
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - round(0.27 * $dbu))}]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "port_buffer_$port_buffers"]
@@ -85,7 +85,6 @@ global_connect
 # routed again
 set cells_after [cell_states]
 set pins_after [net_pins]
-set block [ord::get_db_block]
 set touched [dict create]
 
 proc touch_nets {inst} {
@@ -104,7 +103,7 @@ proc touch_nets {inst} {
 # A changed cell can take the access points of its neighbours' pins, and the router then stops
 # (DRT-1231) on a net that was not touched, so the nets of cells within 1 um of a changed cell
 # are routed again too
-set margin [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+set margin [expr {round(1.0 * $dbu)}]
 set changed_boxes {}
 dict for {name state} $cells_after {
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
