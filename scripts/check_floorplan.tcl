@@ -249,9 +249,9 @@ proc check_layers {signal_top} {
 # ---------------------------------------------------------------------------
 if {$level eq "rce_slice"} {
   # OUTLINE
-  # The 53% is met on the routed slice. Before routing the tree, repair and hold buffers are
-  # still to come, about 3 points (route-7: 53% placed, 56% routed), so a placed slice may sit
-  # that much lower.
+  # The 53% is met on the routed slice. Before routing, the tree, repair and hold buffers are
+  # still to come (route-7 grew from 53% placed to 56% routed, and the slice sized for that
+  # growth placed at 50.5%), so a placed slice may sit down to 48%.
   set routed 0
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
