@@ -34,7 +34,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    final-2, rce_slice, "ECO on route-7 with neighbours' nets rerouted, stopped at the session's end", not run, not run, not run, 0, "7,969 after round 0", not written, Slice clock tree and hold
    signoff-r7, rce_slice, "full sign-off run on route-7 without the ECO", -72.4, "-1,223", "-26.9 (shift, inputs)", 0, "0 (DRC on 42 of 208 windows)", "6,742 cells, 3,872 macros; 56.0%", "Slice sign-off, first full run"
    groute-6, rce_slice, "one-hot gather and swap selects, outline at measured growth, pins clear of the keep-out, 20 ps margin", +20.1, 0, +4.0, 0, not run, "10,624 with macros; 53%", "Slice sign-off, first full run"
-   route-8, rce_slice, "detailed routing of groute-6 (12 threads), running when recorded", not run, not run, not run, 0, "16,751 after round 0, 2,728, 2,107, 212, 40 after round 4", "10,624 with macros; 53%", "Slice sign-off, first full run"
+   route-8, rce_slice, "detailed routing of groute-6 (12 threads), running when recorded", not run, not run, not run, 0, "16,751 after round 0, then 2,728, 2,107, 212, 40, 27, 20, 7, 6 and 6 after round 9 (4 h 40 min)", "10,624 with macros; 53%", "Slice sign-off, first full run"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

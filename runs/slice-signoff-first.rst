@@ -73,3 +73,13 @@ to the port's net, and the buffers were then removed as driving nothing. In grou
 happened to ``scan_out[0]``, ``[1]`` and ``[3]``. The walk now goes back from the port through
 buffers to the last flop's net, and the final stage's ECO gives every switching output port that
 has lost its buffer one of its own (a trial on groute-6 buffered exactly those three).
+
+The next slice
+--------------
+
+The slice of the one-hot RTL, on the outline that the measured growth gives (157.14 x 130.95 um)
+and with its pins clear of the keep-out span, reached global route with setup +20.1 ps and hold
++4.0 ps on estimated parasitics, overflow 0 and 53% (groute-6, ``make SLICE=build/next/rce_slice``
+in a scratch build folder). Its detailed routing (route-8, 12 threads) went from 16,751 violations
+after the first round to 6 after the tenth, 4 h 40 min in, and was still running when this was
+written, so the mended final stage, its views and the next full sign-off run have not been made.
