@@ -85,3 +85,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-8, both, .ci/run from a clean clone, passed, "18 min 21 s, with the merge by column, while the slice routed beside it", 
    ci-9, both, .ci/run from a clean clone, passed, "41 min 15 s beside a 12-thread route; mutants slice 96.7% and 90%, engine 86.7% and 90%", Later survivors
    ci-10, both, .ci/run from a clean clone, passed, "19 min 53 s; mutants slice 96.7% and 90%, engine 90% and 90% with the held-records test", Later survivors
+   ci-11, both, .ci/run from a clean clone, passed, "15 min 16 s at cdd448a, beside route-8; mutants slice 96.7% and 90%, engine 90% and 90%", 
