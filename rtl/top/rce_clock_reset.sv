@@ -31,6 +31,7 @@ module rce_clock_reset #(
 
   logic [SLICES-1:0] slice_gate_enable;
   logic [2:0]        wake_count;
+  logic              gate_hold;
 
   // ROOT MUXES
   rce_clock_mux u_core_clock_mux (
@@ -89,7 +90,13 @@ module rce_clock_reset #(
   end
 
   // SLICE ROOT GATES
-  assign slice_gate_enable = slice_clock_enable | {SLICES{core_rst | (wake_count != '0)}};
+  // The reset and wake term comes from a register of its own, the gate enable register of the
+  // reset budget, so that the gates' enable check does not wait for the reset's distribution
+  always_ff @(posedge core_root_clk) begin
+    gate_hold <= core_rst | (wake_count != '0);
+  end
+
+  assign slice_gate_enable = slice_clock_enable | {SLICES{gate_hold}};
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     rce_icg u_slice_gate (
