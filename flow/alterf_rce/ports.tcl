@@ -150,6 +150,142 @@ foreach move $moves {
 }
 puts "ports: $ready_gates gates of ready inputs moved with their registers"
 
+# PORT GATES
+# A clock gate whose registers are mostly port registers goes to their middle, so that its
+# gated branch stays short, and its enable's gates that a port input reaches within three gates
+# are copied for it alone and go with it. The write port's gate had its enable from wr_ready
+# through three gates in the spine, and missed the gating check by 365 ps after the tree (tree-8).
+proc copy_cone {iterm depth} {
+  global cone_copies
+  set net [$iterm getNet]
+  set source [driver_of $net]
+  while {$source ne "NULL" && [is_buffer $source]} {
+    set net [[$source findITerm A] getNet]
+    set source [driver_of $net]
+  }
+  if {$depth == 0 || $source eq "NULL" || [is_register $source] || ![port_within $source 3]} {
+    return
+  }
+  set block [ord::get_db_block]
+  set name "[$source getName]_port_gate[llength $cone_copies]"
+  set copy [odb::dbInst_create $block [$source getMaster] $name]
+  set output [odb::dbNet_create $block $name]
+  foreach pin [$source getITerms] {
+    if {[$pin getNet] eq "NULL"} continue
+    set target [$copy findITerm [[$pin getMTerm] getName]]
+    if {[$pin isInputSignal]} {
+      $target connect [$pin getNet]
+    } elseif {[$pin isOutputSignal]} {
+      $target connect $output
+    }
+  }
+  $iterm disconnect
+  $iterm connect $output
+  lappend cone_copies $copy
+  foreach pin [$copy getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      copy_cone $pin [expr {$depth - 1}]
+    }
+  }
+}
+
+set port_registers [dict create]
+foreach move $moves {
+  lassign $move cell x y
+  if {![is_register $cell]} continue
+  set gate [driver_of [[$cell findITerm CLK] getNet]]
+  if {$gate ne "NULL" && [string match ICG* [[$gate getMaster] getName]]} {
+    dict lappend port_registers [$gate getName] [list $x $y]
+  }
+}
+set cone_copies {}
+set port_gates 0
+dict for {name points} $port_registers {
+  set gate [$block findInst $name]
+  set registers [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  if {2 * [llength $points] < $registers} continue
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $points]}]
+  set y [expr {$sum_y / [llength $points]}]
+  set first [llength $cone_copies]
+  copy_cone [$gate findITerm ENA] 3
+  foreach cell [concat [list $gate] [lrange $cone_copies $first end]] {
+    lappend moves [list $cell $x $y]
+  }
+  incr port_gates
+}
+puts "ports: $port_gates port register gates moved to their registers, [llength $cone_copies] enable gates copied for them"
+
+# CLOCK ROOT
+# The core clock's mux and the slices' gates go to the spine centre, where the plan puts the
+# root (repair's buffers on the way stay), and each gate's enable cells beside them: its enable gate and the registers that feed
+# that gate, through buffers. The gate's clock runs ahead of the registers' by the slice's
+# wire and insertion delay, so the enable has little time left for wire.
+set lower [$block findInst {g_slice\[0\].u_slice}]
+set upper [$block findInst {g_slice\[4\].u_slice}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set centre_y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
+set root_cells {}
+set slice_gates {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[is_buffer $inst]} continue
+  if {[string match {u_clock_reset/u_core_clock_mux/*} $name]} {
+    lappend root_cells $inst
+  } elseif {[string match {u_clock_reset/g_slice*u_slice_gate*} $name] &&
+            [string match ICG* [[$inst getMaster] getName]]} {
+    lappend root_cells $inst
+    lappend slice_gates $inst
+  }
+}
+if {[llength $slice_gates] != 8} {
+  error "ports: found [llength $slice_gates] of the 8 slice gates"
+}
+set enable_cells {}
+foreach gate $slice_gates {
+  set pending [list [list [$gate findITerm ENA] 2]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry iterm depth
+    set net [$iterm getNet]
+    set source [driver_of $net]
+    while {$source ne "NULL" && [is_buffer $source]} {
+      if {[llength [$net getITerms]] == 2} {
+        lappend stale [$source getName]
+      }
+      set net [[$source findITerm A] getNet]
+      set source [driver_of $net]
+    }
+    if {$source eq "NULL" || $source in $enable_cells} continue
+    lappend enable_cells $source
+    if {[is_register $source] || $depth == 1} continue
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [list $input [expr {$depth - 1}]]
+      }
+    }
+  }
+}
+set step [expr {round(1.0 * $dbu)}]
+set row [expr {round(0.27 * $dbu)}]
+set count 0
+foreach cell $root_cells {
+  lappend moves [list $cell [expr {$centre_x + ($count % 4) * $step}] [expr {$centre_y + ($count / 4) * $row}]]
+  incr count
+}
+set count 0
+foreach cell $enable_cells {
+  lappend moves [list $cell [expr {$centre_x - (2 + $count % 6) * $step}] [expr {$centre_y + ($count / 6) * $row}]]
+  incr count
+}
+puts "ports: [llength $root_cells] root cells to the spine centre, [llength $enable_cells] enable cells beside them"
+
 # The port buffers themselves stay: buffer_ports put them there
 set port_buffers {}
 foreach bterm [$block getBTerms] {
