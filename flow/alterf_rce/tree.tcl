@@ -5,34 +5,12 @@
 # only the gated branches against the free ones. Each slice's gate is fed from the root, its
 # long wire to the slice is buffered, and the registers' tree or the slices' branches are
 # delayed until the top's registers switch with the slices' own registers, whose insertion
-# delay the slice's view gives.
+# delay the slice's view gives. The ports stage has put the root's mux and gates at the spine
+# centre.
 rename clock_tree_synthesis stock_clock_tree_synthesis
 
 proc clock_tree_synthesis {args} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-
-  # ROOT AT THE SPINE CENTRE
-  # The core clock's mux and the slices' gates stand at the spine centre, where the plan puts
-  # the root; the placer had left them where their enables pulled them
-  set core [$block getCoreArea]
-  set lower [$block findInst {g_slice\[0\].u_slice}]
-  set upper [$block findInst {g_slice\[4\].u_slice}]
-  set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
-  set centre_y [expr {([[$lower getBBox] yMax] + [[$upper getBBox] yMin]) / 2}]
-  set moved 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match {u_clock_reset/u_core_clock_mux/*} $name] ||
-        [string match {u_clock_reset/g_slice*u_slice_gate*} $name]} {
-      $inst setLocation [expr {$centre_x + ($moved % 4) * round(1.0 * $dbu)}] \
-        [expr {$centre_y + ($moved / 4) * round(0.27 * $dbu)}]
-      incr moved
-    }
-  }
-  if {$moved < 9} {
-    error "tree: found $moved of the core clock mux and slice gate cells"
-  }
 
   # SLICE PINS OFF
   set slice_clocks {}
@@ -67,8 +45,9 @@ proc root_net {net} {
   }
 }
 
-# Clock pins of the registers below a net, through buffers, inverters and clock gates
-proc registers_below {net} {
+# Clock pins of the registers below a net, through buffers, inverters and (unless told not to)
+# clock gates
+proc registers_below {net {through_gates 1}} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -80,7 +59,7 @@ proc registers_below {net} {
       set next "NULL"
       if {[regexp {^(BUF|INV|HB)} $master]} {
         set next [[$inst findITerm Y] getNet]
-      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {$through_gates && [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
         set next [[$inst findITerm GCLK] getNet]
       }
       if {$next ne "NULL"} {
@@ -142,6 +121,65 @@ proc mean_arrival {pins} {
     error "tree: no arrival on [llength $pins] pins"
   }
   return [expr {$sum / $count}]
+}
+
+# GATED BRANCHES
+# The builder leaves some gated branches early: 72 of 237 gates had their registers more than
+# 30 ps ahead of the free registers' median of 895 ps (tree-8), among them the write and read
+# request port registers at 748 and 734 ps. Each of the top's own gates gets delay buffers on its
+# output until its registers come within 15 ps of the free registers' median. The gate keeps
+# its clock, so its enable check is unchanged. A first version aimed at the mean of all the
+# registers, which rose with each delay and left more branches behind in each pass.
+proc balance_gated_branches {root flop_pins slice_gates} {
+  set block [ord::get_db_block]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $slice_gates} {
+      lappend gates $inst
+    }
+  }
+  set pin_of [dict create]
+  foreach pin $flop_pins {
+    dict set pin_of [get_full_name $pin] $pin
+  }
+  set free {}
+  foreach name [registers_below $root 0] {
+    if {[dict exists $pin_of $name]} {
+      lappend free [dict get $pin_of $name]
+    }
+  }
+  set inserted 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set arrivals [lsort -real [lmap pin $free {get_property $pin arrival_max_rise}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set plan {}
+    foreach gate $gates {
+      set net [[$gate findITerm GCLK] getNet]
+      set pins {}
+      foreach name [registers_below $net] {
+        if {[dict exists $pin_of $name]} {
+          lappend pins [dict get $pin_of $name]
+        }
+      }
+      if {![llength $pins]} continue
+      set deficit [expr {$median - [mean_arrival $pins]}]
+      if {$deficit > 15.0} {
+        lappend plan [list $net [expr {min(10, max(1, int(round($deficit / 18.0))))}]]
+      }
+    }
+    puts [format "tree: pass %d, %d gated branches more than 15 ps ahead of the free registers' median of %.1f ps" \
+      $pass [llength $plan] $median]
+    if {![llength $plan]} break
+    foreach entry $plan {
+      lassign $entry net count
+      for {set i 0} {$i < $count} {incr i} {
+        set net [delay_loads $net [input_loads $net] "gate_delay_$inserted"]
+        incr inserted
+      }
+    }
+    estimate_parasitics -placement
+  }
+  puts "tree: $inserted delay buffers on [llength $gates] gated branches"
 }
 
 proc slice_clock_branches {slice_clocks} {
@@ -258,6 +296,7 @@ proc slice_clock_branches {slice_clocks} {
     }
   }
   puts "tree: [llength $flop_pins] of [dict size $below] registers below the root found in timing"
+  balance_gated_branches $root $flop_pins [lmap entry $gates {lindex $entry 0}]
   set root_loads {}
   set gate_names [lmap entry $gates {[lindex $entry 0] getName}]
   foreach iterm [$root getITerms] {
