@@ -9,7 +9,7 @@ The first ``signoff run --only mutants`` failed at both levels before any mutant
    Yosys reads it: BENCH FAIL, after: ERROR at 534.947 ns (cycle 588): page fad1967e7: sector 0
    is 0000...0000 8d367473efabb33d, expected ff1cf582...8d367473efabb33d
 
-Only the first 64-bit word of each beat survived. We rebuilt the slice bench with one module at
+Only the first 64-bit word of each beat survived. The slice bench was rebuilt with one module at
 a time taken from Yosys's reading (``read_slang``, ``proc``, ``write_verilog``) and the rest from
 the RTL. ``rce_line_buffer`` and ``rce_writeout`` failed, every other module passed. Both wrote a
 word with a variable-index part-select (``line[128*word_index +: 128] <= word_data``). Yosys

@@ -50,10 +50,10 @@ Later survivors
 ---------------
 
 The CI mutant runs on the RTL of the floorplan change passed their bars and left three survivors in
-the slice and six in the engine. We made the slice survivors and the tracker one by hand in a
-throw-away copy of the RTL, swapped the copy into the simulator command that sign-off leaves in
-``bench/build.log.cmd``, and repeated every run of the bench from ``bench/run.test=*.log.cmd``. One
-is a gap in the engine bench and now fails. The other eight change nothing that a port can show
+the slice and six in the engine. The slice survivors and the tracker one were made by hand in a
+throw-away copy of the RTL; the copy went into the simulator command that sign-off leaves in
+``bench/build.log.cmd``, and every run of the bench was repeated from ``bench/run.test=*.log.cmd``.
+One is a gap in the engine bench and now fails. The other eight change nothing that a port can show
 under the interface rules.
 
 The engine survivor in ``rce_tracker`` is not limited to aborted records. In the mutated netlist the
@@ -128,7 +128,7 @@ of the three mutants in those units would differ. It saw none over every run of 
 over four seeds of a slice stress run of about 240 pages each with random grant holds. No line
 waited more than three cycles for its first step.
 
-We rebuilt the CI mutant bench (``mutants/mutated.v``) with the new benches. Mutant 0 (the tracker)
+The CI mutant bench (``mutants/mutated.v``) was rebuilt with the new benches. Mutant 0 (the tracker)
 fails ``queues`` with the error above. With no mutant on, and with mutants 6, 7, 23, 91 and 109, all
 11 runs pass.
 
@@ -149,7 +149,7 @@ after the last directory word. The flag is read only together with ``dir_word_va
 store raises that signal only for the eight words that follow a ``dir_start``, and the flag is set
 from the cycle after ``dir_start`` up to the eighth word, so a flag left set gates nothing more.
 Earlier sign-off runs (``signoff-r7``) proved the mutant equivalent and replaced it, but in
-``ci-10`` its proof was left undecided. We proved it again with SymbiYosys (k-induction, depth 20,
+``ci-10`` its proof was left undecided. It was proved again with SymbiYosys (k-induction, depth 20,
 not kept) on a miter of the write-out and its mutant that share one remap store, with the SRAM data
 left free. The outputs and all registers but the flag stay equal in the two copies. The slice bench
 built with the mutated write-out passes its three runs with the same output as on the real RTL,

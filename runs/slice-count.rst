@@ -1,7 +1,7 @@
 Slice count after the first synthesis
 =====================================
 
-The slice count is the engine's size lever (6 to 8, planned 8). We counted cells at the first
+The slice count is the engine's size lever (6 to 8, planned 8). Cells were counted at the first
 synthesis of both levels and at the first placement of the slice, then checked which counts the
 floorplan rules can build.
 
@@ -40,7 +40,7 @@ Decision
 Six slices come nearest 223,000 cells, but with the slice at 155.8 x 129.9 um the 1.6:1 die
 puts the package keep-out inside the third lower-row slice, which is the failure that the
 design review of the plan found for portrait slices. Seven slices save no die area, because a
-row of four sets the width, and lose the page rate for 2 KB pages. We keep eight slices. The
+row of four sets the width, and lose the page rate for 2 KB pages. Eight slices are kept. The
 cell total is about 1.7 times the plan's 223,000, while each level stays inside its own planned
 size as sign-off counts it (52,000 a slice and 30,000 in the top, with synthesized netlists up to
 1.5 times that).

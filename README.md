@@ -73,7 +73,7 @@ picture.
 | `make vectors` | regenerates `tests/cases/` from the reference model |
 | `make signoff` | builds both levels to GDS, runs the sign-off command at both levels and then the checks above; it takes hours |
 
-The SDC of the slice sets no limit on clock slew, so no clock-slew script of our own is needed.
+The SDC of the slice sets no limit on clock slew, so no clock-slew script of the project's own is needed.
 
 Documents: `doc/plan.rst` (the specification with its floorplan and clocking), `doc/interface.rst`
 (ports and registers), `doc/design_review.rst` (review findings and their tests).

@@ -1,6 +1,6 @@
 # Murphi findings for the snoop, abort and swap protocol
 
-We model-checked the snoop, abort and swap protocol as the RTL implements it, with Rumur. Both
+The snoop, abort and swap protocol, as the RTL implements it, was model-checked with Rumur. Both
 models pass on the protocol as built. The rules of the first reading of the interface are kept
 as switches. Setting a switch to false brings back that rule and its counterexample
 (`make model-variants`).
@@ -110,7 +110,7 @@ What the runs leave out:
 - The sequencer's clock enables are reduced to "a slice is busy or an assignment is on its way",
   which is what opens the broadcast gate.
 - 3 jobs is the smallest run in which two pages of one slice and a page of the other slice
-  collide in the swap unit. We did not repeat the 4-job run on the protocol as built.
+  collide in the swap unit. The 4-job run was not repeated on the protocol as built.
 
 ## Results
 
@@ -180,7 +180,7 @@ As built: requests of an entry that is pending, issued or aborted are ignored un
 Since the swap unit fetches the payload in the cycle after the take, the CAS stays in the
 pending register until the pins have dropped the request, and the pipeline model finds this
 trace no more (with the switch off it reaches the same 9,860,853 states). The message model,
-which does not count cycles, still finds it. We keep the rule so that the protocol does not
+which does not count cycles, still finds it. The rule stays, so that the protocol does not
 rest on that latency.
 
 ### 3. A completion record taken twice (`CPL_MASKS_TAKEN`)
@@ -266,8 +266,8 @@ unit still owes its answer. The answer "issued" then reaches the next page in th
 
 As built: an aborting entry waits for the answer and, if "issued", the acknowledge. In the
 pipeline the switch alone gives no counterexample, because the release path (pick, release
-register, completion, grant, free) is longer than the six cycles from hit to answer. We keep
-the rule so that the protocol does not rest on that latency.
+register, completion, grant, free) is longer than the six cycles from hit to answer. The rule
+stays, so that the protocol does not rest on that latency.
 
 ## Bench cases
 
