@@ -24,12 +24,3 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 4
-# Register groups whose load reads the read request port's ready input, and the swap unit's
-# registers loaded on the slices' live request bits or on its wide abort compare: no gate, a
-# data select. The write port's 560 registers keep their gate, which the ports stage puts beside
-# them: with data selects, wr_ready's fan-out to 560 of them missed by 290 ps at placement
-# (place-9).
-export CLOCK_GATE_EXCLUDE = rce_sequencer:rd_req_kind rce_sequencer:rd_req_addr rce_sequencer:rd_req_id \
-  rce_sequencer:request_valid rce_sequencer:slot* rce_sequencer:next_id rce_sequencer:request_above \
-  rce_swap_unit:port_mask rce_swap_unit:ts_req_page rce_swap_unit:ts_req_old rce_swap_unit:ts_req_new \
-  rce_swap_unit:pending_slice rce_swap_unit:pending_entry rce_swap_unit:pending_mask

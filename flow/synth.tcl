@@ -20,17 +20,7 @@ opt -purge
 
 # CLOCK GATES
 # Enables of four flops or more become gates; the test enable is tied low here and
-# moved to scan_en when the chains are stitched.
-# A gate's enable must settle before the gate's own clock edge, which the top's tree puts about
-# 200 ps ahead of the registers below it. Register groups whose load reads a ready input or
-# the slices' requests (CLOCK_GATE_EXCLUDE, module:register pairs) keep their load as a data
-# select instead, where it has the registers' whole budget.
-foreach pair [env_var_or_empty CLOCK_GATE_EXCLUDE] {
-  lassign [split $pair :] module register
-  set flops "${module}*/w:${register} %ci1:+\[Q\]"
-  select -assert-min 1 {*}$flops
-  dffunmap -ce-only {*}$flops
-}
+# moved to scan_en when the chains are stitched
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
