@@ -113,7 +113,7 @@ space, so a set occupies 2 KB from set·1024 and a directory slot 64 B from dir�
 Page outcome
 ============
 
-We keep a running sector count *T* over the lines in order. If appending a line of *s* sectors
+The packer keeps a running sector count *T* over the lines in order. If appending a line of *s* sectors
 would make *T* + *s* > 64, the page is not kept at once. That line and every later line are
 not packed, nothing more of the page is written, and the buffer is released when the encoder
 stops. A page that reaches its end is kept in 1 KB if *T* ≤ 32 and in 2 KB otherwise.
@@ -584,7 +584,7 @@ to the middle of the edge, and the ``ts_``, ``sn_``, ``rst_n``, ``sq_``, ``scan_
 follow it eastwards. The source buffers stand upright at the west and east edges against the far
 (south) edge with their pins facing inward, the west one mirrored about y. The packed ring and the
 remap store stand on the far edge either side of a 12 um channel at the middle, also upright,
-with their pins turned towards the middle. We keep every macro at R0 or MY so that its M4 pins
+with their pins turned towards the middle. Every macro stays at R0 or MY so that its M4 pins
 stay on a horizontal layer. The datapath runs from the pin edge (read-in, tracker, write-out)
 towards the far edge (encoder, packer).
 
@@ -631,8 +631,11 @@ Clock structure
 
 ``core_clk`` enters at the north edge centre and runs down the upper row's middle channel to the
 spine centre. The scan mux, the per-slice root gates (``rce_icg``, enable = sequencer enable
-register | core reset, test_enable = ``scan_en``) and the broadcast register's gate sit there.
-The sequencer's enable registers are placed beside the gates. Each slice's ``clk`` pin is at the
+register | gate hold register, test_enable = ``scan_en``) and the broadcast register's gate sit
+there. The gate hold register holds the core reset or a running wake count of the cycle before,
+so the reset reaches the gates from one register instead of from its distribution tree. The
+ports stage places the mux, the gates, each gate's enable OR, the sequencer's enable registers and
+the hold register at the spine centre. Each slice's ``clk`` pin is at the
 first place east of the keep-out span, close to the middle of its pin edge, 156 to 330 um of
 route from the gates. The top's tree is balanced against the slice's insertion delay from its
 Liberty view and checked by flat timing of both levels. The tree builder balances the top's
@@ -771,21 +774,38 @@ under 2.25 / 1.25 = 1.8%.
 flops, while the root gate's clock pin is near the root. The check at the gate therefore loses
 that insertion-delay difference.
 
-=============================================== ==========
-Item                                            ps
-=============================================== ==========
-period                                          909
-setup uncertainty                               −27
-insertion-delay difference (estimate)           −400
-enable clock-to-output and local wire           −70
-gate latch setup                                −35
-5% OCV on the launch path                       −25
-slack                                           about 350
-=============================================== ==========
+=============================================== ================ ================
+Item                                            estimate (ps)    tree-8 diff (ps)
+=============================================== ================ ================
+period                                          909              909
+setup uncertainty                               −27              −27
+insertion-delay difference                      −400             −515
+enable clock-to-output and local wire           −70              −70
+gate latch setup                                −35              −35
+5% OCV on the launch path                       −25              −25
+slack                                           about 350        about 237
+=============================================== ================ ================
 
-The difference is about 300 ps of slice tree and 100 ps from the gates to the slice pin at SS.
-The check fails only if the difference grows past about 750 ps. These are estimates until the
-trees are built.
+The estimate took about 300 ps of slice tree and 100 ps from the gates to the slice pin at SS. The
+second column keeps the other items and takes the difference from the built trees (tree-8), which
+put the gates' clock pins at 362 ps and the top's registers at 877 ps: the slice's insertion delay
+is 269 ps, and the gates with their wires to the slice pins take 246 ps. The check fails only if the
+difference grows past about 750 ps. At tree-8 the gates still missed by 137 to 177 ps, because their
+enables took the reset from its distribution tree; the gate hold register and the enable cells at
+the spine centre answer that.
+
+The top's own gates, which synthesis infers for register groups, see the same kind of check with
+a smaller difference: the gate and its gated branch, up to about 230 ps at tree-8. Their enables
+must settle in the rest. Two rules follow from the misses at tree-8.
+
+- A gate whose registers are mostly port registers stands in the middle of them, and gets a
+  private copy of the enable gates that a port input reaches within three gates, so that a ready
+  input meets the gate at the edge (the ports stage). Loading such registers through data selects
+  instead cost more: the loads' fan-out to the selects missed by 289 to 312 ps at placement
+  (place-9, place-10), where the gated ports had met.
+- Each gated branch that the tree builder leaves early gets delay buffers behind its gate until
+  its registers switch within 15 ps of the free registers' median (at tree-8 the gated write and
+  read request port registers switched at 748 and 734 ps against a median of 895 ps).
 
 ======================= =============================================== ==========================
 Item                    Target                                          Where checked

@@ -34,7 +34,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    final-2, rce_slice, "ECO on route-7 with neighbours' nets rerouted, stopped at the session's end", not run, not run, not run, 0, "7,969 after round 0", not written, Slice clock tree and hold
    signoff-r7, rce_slice, "full sign-off run on route-7 without the ECO", -72.4, "-1,223", "-26.9 (shift, inputs)", 0, "0 (DRC on 42 of 208 windows)", "6,742 cells, 3,872 macros; 56.0%", "Slice sign-off, first full run"
    groute-6, rce_slice, "one-hot gather and swap selects, outline at measured growth, pins clear of the keep-out, 20 ps margin", +20.1, 0, +4.0, 0, not run, "10,624 with macros; 53%", "Slice sign-off, first full run"
-   route-8, rce_slice, "detailed routing of groute-6 (12 threads), running when recorded", not run, not run, not run, 0, "16,751 after round 0, then 2,728, 2,107, 212, 40, 27, 20, 7, 6 and 6 after round 9 (4 h 40 min)", "10,624 with macros; 53%", "Slice sign-off, first full run"
+   route-8, rce_slice, "detailed routing of groute-6 (12 threads), ended by the session's stop", not run, not run, not run, 0, "16,751 after round 0, then 2,728, 2,107, 212, 40, 27, 20, 7, 6, 6, 4 and 3 after round 11 (about 5 h)", "10,624 with macros; 53%", "Slice sign-off, first full run"
+   route-9, rce_slice, "detailed routing of groute-6 again (12 threads), running when recorded", not run, not run, not run, 0, "the same counts as route-8 round by round, 3 after round 11 (4 h 45 min)", "10,624 with macros; 53%", "Slice sign-off, first full run"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -54,6 +55,9 @@ estimated from placement. A figure that the run did not produce is marked "not r
    place-8, alterf_rce, "detailed placement on groute-6's slice (views from its clock tree)", -2.4, -2.4, not run, not run, not run, "179,859 with slices; 65%", Top routability
    tree-7, alterf_rce, "clock tree of place-8", not run, not run, not run, not run, not run, "slice pins 609.5 ps + 268.9 ps insertion, top registers 876.5 ps (mean); port registers 852 to 874 ps (10th to 90th percentile)", Top routability
    cts-3, alterf_rce, "clock-tree repair of tree-7, stopped by hand in its setup repair", -266.9, "-19,580.6 (start points) after 1,310 passes", not run, not run, not run, not written, Top routability
+   tree-8, alterf_rce, "clock tree of place-8 with the mended scan-tail walk", "-365.0 (after the wire repair)", "829 endpoints", not run, not run, not run, "free registers 875 to 930 ps (10th to 90th percentile), gated median 856 ps, slice gates at 362 ps", Top routability
+   place-9, alterf_rce, "placement with the write port ungated, stopped in the placement stage's repair", -289.4, "-68,595.5 (start points) after 678 passes", not run, not run, not run, not written, Top routability
+   place-10, alterf_rce, "placement with the read request port and the swap unit's registers ungated, stopped at the start of the placement stage's repair", -312.1, "-47,239.3 (start points), 828 endpoints", not run, not run, not run, not written, Top routability
 
 Function runs (``signoff run --only``), with the figures that they printed:
 
@@ -86,3 +90,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-9, both, .ci/run from a clean clone, passed, "41 min 15 s beside a 12-thread route; mutants slice 96.7% and 90%, engine 86.7% and 90%", Later survivors
    ci-10, both, .ci/run from a clean clone, passed, "19 min 53 s; mutants slice 96.7% and 90%, engine 90% and 90% with the held-records test", Later survivors
    ci-11, both, .ci/run from a clean clone, passed, "15 min 16 s at cdd448a, beside route-8; mutants slice 96.7% and 90%, engine 90% and 90%", 
+   ci-12, both, .ci/run from a clean clone, passed, "14 min 7 s at 481da01, beside route-9 and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors as ci-9", Later survivors

@@ -370,3 +370,55 @@ Two paths stand out at the tree, both for the next work on the top:
   endpoint from -266.9 ps, the enable of a clock gate in the write-out arbiter, whose clock
   arrives with the tree's first levels while the register that drives the enable switches at
   the leaves.
+
+Clock gate enables
+------------------
+
+``tree-8`` is ``tree-7`` again with the mended scan-tail walk. After the stage's wire repair,
+829 endpoints missed setup at SS (placement parasitics, the slices from their tree's views). By
+what drives them:
+
+================================= ========== ========= ==================================================
+Group                             Endpoints  Worst ps  Cause
+================================= ========== ========= ==================================================
+write port registers              532        -166.0    skid read pointer through the skid's select into
+                                                       registers on a gated branch at 748 ps
+swap unit grant                   109        -274.5    a slice's ``ts_req_entry`` at 1,150.6 ps, 224 ps
+                                                       of wire and eight gates of the take logic
+read request port registers       135        -117.2    registers on a gated branch at 734 ps
+enables of the top's gates        38 gates   -365.0    ``wr_ready`` into a copy of the write port's gate
+                                                       that repair had placed at the south edge, its
+                                                       enable's gates in the spine; ``rd_req_ready``
+                                                       into the read request port's gate (-256.9)
+enables of the slice gates        8          -176.7    the reset, through its distribution tree
+fabric reset input                4          -99.7     input budget against the synchronizer
+reset to the output valids        2          -41.6     ``rd_req_valid``, ``wr_valid``
+================================= ========== ========= ==================================================
+
+The free registers (5,158) switched at 875 to 930 ps (10th to 90th percentile, median 895 ps), the
+registers behind the top's gates at a median of 856 ps, and 72 of the 237 gated branches more than
+30 ps ahead of the free registers' median. The top's gates had their clock pins at a median of
+778 ps, and the slice gates at 362 ps, 515 ps ahead of the top's registers.
+
+Three changes followed, each in its own commit:
+
+- The slice gates take the reset and wake term from a register of their own (``gate_hold``), the
+  gate enable register that the reset budget of the specification already counts.
+- The ports stage puts the clock root and each slice gate's enable cells at the spine centre, and
+  a gate whose registers are mostly port registers in their middle, with a private copy of the
+  enable gates that a port input reaches within three gates. On ``place-8``'s database it moved
+  the write port's and the read request port's gates to the south edge and copied six enable
+  gates.
+- The tree stage gives each early gated branch delay buffers behind its gate until its registers
+  come within 15 ps of the free registers' median. On ``place-8``'s database it settled in three
+  passes (169, 34 and 0 branches over, 409 buffers); aimed at the mean of all registers, a first
+  version chased the mean as each delay raised it (53, 52 and 92 branches over).
+
+A fourth change did not hold. Synthesis left the ports' register groups without a gate, their
+load turned into a data select, so that a ready input would have the registers' whole budget.
+The loads' fan-out to the selects cost more than the gate's early clock: with the write port
+ungated (``place-9``), ``wr_ready`` into 560 selects still missed by 289 ps after 680 rounds of
+the placement stage's repair; with the read request port and the swap unit's port and request
+registers ungated (``place-10``), the placement stage began at -312.1 ps over 828 endpoints,
+where ``place-8`` had ended at -2.4 ps. The change was reverted; its check of the register list
+had been seen to fail on a name that synthesis merges away (the swap unit's ``port_slice``).

@@ -16,9 +16,11 @@ had one full sign-off run (signoff-r7, on route-7 without its ECO), whose misses
 `signoff/pending`: most came from one netlist-naming fault of the flow, now mended, and the rest
 from setup, slew and shift hold, which the RTL and the flow now address. The slice of the current
 RTL, on a new outline with its pins clear of the span under the package keep-out, met timing at
-global route (groute-6) and was being routed when this was written. The top has been placed on
-that slice (timing within 2.4 ps) and its clock tree now balances the gated branches; it has not
-been routed.
+global route (groute-6) and was being routed again when this was written (route-9). The top has
+been placed on that slice (timing within 2.4 ps); after its clock tree (tree-8) the clock gates'
+enable checks and the branches behind gates that the tree builder left early led its misses, and
+the flow now places the clock root and the ports' gates for them and balances the gated branches.
+It has not been routed.
 
 ## Targets and results
 
@@ -33,9 +35,10 @@ commit is the one that holds the run's inputs.
 | Hold, slice | slack >= 0 | +4.0 ps after global route (groute-6); sign-off on route-7: -26.9 ps in shift at the inputs, -1.9 ps in func at SS | groute-6, signoff-r7 | 725b67b, ad8db9b |
 | Slew, slice | Liberty's limits | 148 pins over 320 ps at SS in sign-off (route-7) | signoff-r7 | ad8db9b |
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
-| Setup, top, after placement | slack >= 0 | +1.1 ps, TNS 0 (the write port's acceptance registered beside the port) | place-7, Top routability | e920cb1 |
+| Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
+| Setup, top, after the clock tree | slack >= 0 | -365.0 ps over 829 endpoints before timing repair: clock gate enables (38 gates, and the 8 slice gates at -137 to -177 ps), the write and read request ports behind early gated branches, the swap unit's take from the far slices (-274.5 ps) | tree-8, Top routability | 48b4758 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
-| Top clock tree | port registers within 45 ps of their mean | registers 838 to 922 ps (10th to 90th percentile, was 694 to 937); port registers 852 to 874 ps, with the snoop port registers 76 ps late and a few write-out ones early | tree-3, Top routability | 077c6aa |
+| Top clock tree | port registers within 45 ps of their mean | free registers 875 to 930 ps (10th to 90th percentile), registers behind the top's gates at a median of 856 ps, 72 of 237 gated branches over 30 ps early (tree-8); port registers 852 to 874 ps with the snoop port registers 76 ps late and a few write-out ones early (tree-7) | tree-7, tree-8, Top routability | 48b4758 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
@@ -50,9 +53,10 @@ commit is the one that holds the run's inputs.
 | Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: the new slice's detailed routing, ECO, GDS, views and full sign-off run; the top's port
-registers (a few groups outside 45 ps of their mean), its repair, routing and sign-off; IR and
-power on the routed netlists; RTL freeze.
+Open: the new slice's detailed routing, ECO, GDS, views and full sign-off run; the top's placement
+and tree with the new root, port gates and gated-branch balance, its port registers (a few groups
+outside 45 ps of their mean), the swap unit's take from the far slices, repair, routing and
+sign-off; IR and power on the routed netlists; RTL freeze.
 
 ## Using the repository
 
