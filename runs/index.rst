@@ -91,3 +91,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-10, both, .ci/run from a clean clone, passed, "19 min 53 s; mutants slice 96.7% and 90%, engine 90% and 90% with the held-records test", Later survivors
    ci-11, both, .ci/run from a clean clone, passed, "15 min 16 s at cdd448a, beside route-8; mutants slice 96.7% and 90%, engine 90% and 90%", 
    ci-12, both, .ci/run from a clean clone, passed, "14 min 7 s at 481da01, beside route-9 and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors as ci-9", Later survivors
+   ci-13, both, .ci/run from a clean clone, passed, "16 min 18 s at 6247200, with every gate inferred again, beside route-9's last rounds and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
