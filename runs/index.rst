@@ -35,7 +35,10 @@ estimated from placement. A figure that the run did not produce is marked "not r
    signoff-r7, rce_slice, "full sign-off run on route-7 without the ECO", -72.4, "-1,223", "-26.9 (shift, inputs)", 0, "0 (DRC on 42 of 208 windows)", "6,742 cells, 3,872 macros; 56.0%", "Slice sign-off, first full run"
    groute-6, rce_slice, "one-hot gather and swap selects, outline at measured growth, pins clear of the keep-out, 20 ps margin", +20.1, 0, +4.0, 0, not run, "10,624 with macros; 53%", "Slice sign-off, first full run"
    route-8, rce_slice, "detailed routing of groute-6 (12 threads), ended by the session's stop", not run, not run, not run, 0, "16,751 after round 0, then 2,728, 2,107, 212, 40, 27, 20, 7, 6, 6, 4 and 3 after round 11 (about 5 h)", "10,624 with macros; 53%", "Slice sign-off, first full run"
-   route-9, rce_slice, "detailed routing of groute-6 again (12 threads), running when recorded", not run, not run, not run, 0, "the same counts as route-8 round by round, 3 after round 11 (4 h 45 min)", "10,624 with macros; 53%", "Slice sign-off, first full run"
+   route-9, rce_slice, "detailed routing of groute-6 again (12 threads), fill", "+18.6 (extracted, before the ECO)", 0, "-3.8 (extracted, before the ECO)", 0, "the same counts as route-8 round by round, 0 after round 13 (4 h 52 min); antennas 0", "10,624 with macros; 53%", "Slice sign-off, second full run"
+   final-3, rce_slice, "ECO on route-9 (23 hold buffers, 3 port buffers), stopped in detailed routing at the session's end", "+18.6 (before rerouting)", 0, "+2.3 (estimate after repair)", 0, "4,167 after round 0", not written, "Slice sign-off, second full run"
+   signoff-r9, rce_slice, "full sign-off run on route-9 without the ECO", +14.9, 0, "-3.8 (FF, 11 endpoints)", 0, see record, see record, "Slice sign-off, second full run"
+   place-11, alterf_rce, "top from synthesis with the gate hold register, port gates and gated-branch balance, stopped in global placement's repair at the session's end", not run, not run, not run, not run, not run, not written, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

@@ -10,17 +10,16 @@ gating at both levels.
 
 ![Top level after placement: eight slices in two rows, the spine between them](runs/alterf_rce-placed.png)
 
-The design is **not signed off**. This checkout holds the specification, the protocol models,
-the RTL with its benches, the constraints, and the flow with every stage to GDS. The slice has
-had one full sign-off run (signoff-r7, on route-7 without its ECO), whose misses stand in
-`signoff/pending`: most came from one netlist-naming fault of the flow, now mended, and the rest
-from setup, slew and shift hold, which the RTL and the flow now address. The slice of the current
-RTL, on a new outline with its pins clear of the span under the package keep-out, met timing at
-global route (groute-6) and was being routed again when this was written (route-9). The top has
-been placed on that slice (timing within 2.4 ps); after its clock tree (tree-8) the clock gates'
-enable checks and the branches behind gates that the tree builder left early led its misses, and
-the flow now places the clock root and the ports' gates for them and balances the gated branches.
-It has not been routed.
+The design is **not signed off**. This checkout holds the specification, the protocol models, the
+RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
+current RTL, on a new outline with its pins clear of the span under the package keep-out, was routed
+to 0 violations (route-9) and has had its second full sign-off run (signoff-r9, without its ECO,
+whose routing had not finished): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two
+port buffers, IR (0.669%) and the RTL comparison stand open in `signoff/pending`. The top has been
+placed on that slice (timing within 2.4 ps); after its clock tree (tree-8) the clock gates' enable
+checks and the branches behind gates that the tree builder left early led its misses, and the flow
+now places the clock root and the ports' gates for them and balances the gated branches. It has not
+been routed.
 
 ## Targets and results
 
@@ -31,9 +30,9 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +20.1 ps after global route (groute-6); the previous RTL gave -72.4 ps in sign-off after routing (45 endpoints) | groute-6, signoff-r7, Slice sign-off, first full run | 725b67b, ad8db9b |
-| Hold, slice | slack >= 0 | +4.0 ps after global route (groute-6); sign-off on route-7: -26.9 ps in shift at the inputs, -1.9 ps in func at SS | groute-6, signoff-r7 | 725b67b, ad8db9b |
-| Slew, slice | Liberty's limits | 148 pins over 320 ps at SS in sign-off (route-7) | signoff-r7 | ad8db9b |
+| Setup, slice | slack >= 0 | +14.9 ps at SS in both modes in sign-off on the routed slice (route-9 without its ECO); the previous RTL gave -72.4 ps (signoff-r7) | signoff-r9, Slice sign-off, second full run | 725b67b |
+| Hold, slice | slack >= 0 | -3.8 ps at FF on 11 endpoints in sign-off (route-9 without its ECO; the ECO's repair took the estimate to +2.3 ps, its routing not finished); shift hold on the inputs met | signoff-r9, Slice sign-off, second full run | 725b67b |
+| Slew, slice | Liberty's limits | 6 pins over 320 ps at SS, worst 326.5 ps (was 148 pins, 451.5 ps) | signoff-r9 | 725b67b |
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
 | Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
 | Setup, top, after the clock tree | slack >= 0 | -365.0 ps over 829 endpoints before timing repair: clock gate enables (38 gates, and the 8 slice gates at -137 to -177 ps), the write and read request ports behind early gated branches, the swap unit's take from the far slices (-274.5 ps) | tree-8, Top routability | 48b4758 |
@@ -49,14 +48,15 @@ commit is the one that holds the run's inputs.
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
-| IR drop, slice and top | 0.6% and 1.8% at full load | not run | | |
+| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins); top not run | signoff-r9 | 725b67b |
 | Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: the new slice's detailed routing, ECO, GDS, views and full sign-off run; the top's placement
-and tree with the new root, port gates and gated-branch balance, its port registers (a few groups
-outside 45 ps of their mean), the swap unit's take from the far slices, repair, routing and
-sign-off; IR and power on the routed netlists; RTL freeze.
+Open: the slice's ECO (its detailed routing), hold, slew, two port buffers, IR and the RTL
+comparison from signoff-r9, and its views from the routed slice; the top's placement and tree with
+the new root, port gates and gated-branch balance, its port registers (a few groups outside 45 ps
+of their mean), the swap unit's take from the far slices, repair, routing and sign-off; IR and
+power of the top; RTL freeze.
 
 ## Using the repository
 
