@@ -223,10 +223,10 @@ dict for {name points} $port_registers {
 puts "ports: $port_gates port register gates moved to their registers, [llength $cone_copies] enable gates copied for them"
 
 # CLOCK ROOT
-# The core clock's mux and the slices' gates go to the spine centre, where the plan puts the
-# root (repair's buffers on the way stay), and each gate's enable cells beside them: its enable gate and the registers that feed
-# that gate, through buffers. The gate's clock runs ahead of the registers' by the slice's
-# wire and insertion delay, so the enable has little time left for wire.
+# The core clock's mux and the slices' gates go to the spine centre, where the plan puts the root
+# (repair's buffers on the way stay), and each gate's enable cells beside them: its enable gate
+# and the registers that feed that gate, through buffers. The gate's clock runs ahead of the
+# registers' by the slice's wire and insertion delay, so the enable has little time left for wire.
 set lower [$block findInst {g_slice\[0\].u_slice}]
 set upper [$block findInst {g_slice\[4\].u_slice}]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
