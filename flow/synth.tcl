@@ -2,15 +2,22 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# REGISTER ARRAYS
+# Arrays are mapped to flops one word each before the memory passes run. Those passes widened
+# them (u_tracker.cte from 16 x 64 to 2 x 512) and pulled address registers into read ports,
+# so the flops lost their RTL names and the RTL comparison found no partner for them.
+yosys proc
+memory_collect
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+memory_map
+
 # COARSE
 # Every module keeps its boundary, so cell names carry the unit that owns them
 synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
-
-json -o $::env(RESULTS_DIR)/mem.json
-exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
-  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
 
 # FINE
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
