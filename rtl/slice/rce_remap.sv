@@ -41,20 +41,30 @@ module rce_remap
 
   // RECORD GATHER
   // Records of lines 4w to 4w+3 fill remap word w; the fourth one writes it to the store.
-  logic [3*RECORD_WIDTH-1:0]    gather;
+  // The two top bits of every record are zero and are taken from the fourth record. Held in
+  // flops without reset they would start unknown, and the RTL comparison could not prove them.
+  localparam int unsigned FIELD_WIDTH = RECORD_WIDTH - 2;
+
+  logic [FIELD_WIDTH-1:0]       gather [3];
   logic                         store_write;
   logic [RING_WORD_BITS-1:0]    store_wdata;
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       if (record_valid && (record_line[1:0] == 2'(slot))) begin
-        gather[RECORD_WIDTH*slot +: RECORD_WIDTH] <= record_data;
+        gather[slot] <= record_data[FIELD_WIDTH-1:0];
       end
     end
   end
 
   assign store_write = record_valid && (record_line[1:0] == 2'd3);
-  assign store_wdata = {record_data, gather};
+
+  always_comb begin
+    store_wdata[RECORD_WIDTH*3 +: RECORD_WIDTH] = record_data;
+    for (int slot = 0; slot < 3; slot++) begin
+      store_wdata[RECORD_WIDTH*slot +: RECORD_WIDTH] = {record_data[RECORD_WIDTH-1:FIELD_WIDTH], gather[slot]};
+    end
+  end
 
   // DIRECTORY READ SEQUENCE
   // Record writes take the port first; the directory read resumes in the next free cycle.
