@@ -69,7 +69,7 @@ module rce_writeout
   logic                         assembly_valid;
   logic [BEAT_BITS-1:0]         assembly_data;
   logic [WRITE_ADDR_WIDTH-1:0]  assembly_addr;
-  logic [1:0]                   assembly_sector_en;
+  logic                         assembly_upper;     // sector 1 present
   logic                         assembly_move;
   logic                         assembly_clear;
 
@@ -201,10 +201,10 @@ module rce_writeout
   always_ff @(posedge clk) begin
     if (beat_complete) begin
       assembly_addr <= sector_address;
-      assembly_sector_en <= half_ready ? 2'b01 : 2'b11;
+      assembly_upper <= !half_ready;
     end else if (dir_start) begin
       assembly_addr <= {2'b00, page_dir};
-      assembly_sector_en <= 2'b11;
+      assembly_upper <= 1'b1;
     end
   end
 
@@ -234,10 +234,14 @@ module rce_writeout
   always_ff @(posedge clk) begin
     if (assembly_move) begin
       wo_addr <= assembly_addr;
-      wo_sector_en <= assembly_sector_en;
+      wo_sector_en[1] <= assembly_upper;
       wo_data <= assembly_data;
     end
   end
+
+  // Every beat writes its low sector. The enable is a constant rather than a flop without
+  // reset, which synthesis would tie to 1 while the RTL starts it unknown.
+  assign wo_sector_en[0] = 1'b1;
 
   // DONE ACCOUNTING
   // Each retired page records the running grant count; its writes are done when the running
