@@ -41,7 +41,7 @@ module rce_ring
   // PAGE RECORDS
   // Records are pushed when the encoder takes a page and closed at its end, in the same order.
   logic [ENTRY_WIDTH-1:0]       record_entry [PAGES];
-  logic [8:0]                   record_words [PAGES];
+  logic [PAGE_SECTORS_WIDTH-1:0] record_page_sectors [PAGES];
   logic [1:0]                   record_status [PAGES];
   logic [2:0]                   record_head;
   logic [2:0]                   record_end;
@@ -77,7 +77,7 @@ module rce_ring
       record_entry[record_tail[1:0]] <= take_entry;
     end
     if (page_end_valid) begin
-      record_words[record_end[1:0]] <= {page_end_sectors, 2'b00};
+      record_page_sectors[record_end[1:0]] <= page_end_sectors;
       record_status[record_end[1:0]] <= page_end_status;
     end
   end
@@ -137,7 +137,7 @@ module rce_ring
     if (!head_retire) begin
       next_available = available + 9'(head_write) - consumed;
     end else if (record_end != next_head) begin
-      next_available = record_words[next_head[1:0]];
+      next_available = {record_page_sectors[next_head[1:0]], 2'b00};
     end else if (page_end_valid) begin
       next_available = open_words;
     end else begin
