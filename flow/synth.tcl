@@ -2,22 +2,38 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# REGISTER ARRAYS
-# Arrays are mapped to flops one word each before the memory passes run. Those passes widened
-# them (u_tracker.cte from 16 x 64 to 2 x 512) and pulled address registers into read ports,
-# so the flops lost their RTL names and the RTL comparison found no partner for them.
-yosys proc
-memory_collect
+# COARSE
+# Every module keeps its boundary, so cell names carry the unit that owns them. The steps are
+# those of synth, except that the memory pass neither widens arrays nor pulls flops into read
+# ports. Either one lost the RTL names of the flops (u_tracker.cte became 2 x 512 and
+# u_tracker.release_entry an address register), so the RTL comparison found no partner.
+proc synth_coarse {} {
+  yosys proc
+  check
+  opt_expr
+  opt_clean
+  check
+  opt -nodffe -nosdff
+  fsm
+  opt
+  wreduce
+  peepopt
+  opt_clean
+  alumacc
+  share
+  opt
+  memory -nomap -nordff -nowiden
+  opt_clean
+}
+
+synth -run :coarse
+synth_coarse
+keep_hierarchy
+synth_coarse
+
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
-memory_map
-
-# COARSE
-# Every module keeps its boundary, so cell names carry the unit that owns them
-synth -run :fine
-keep_hierarchy
-synth -flatten -run coarse:fine {*}$::env(SYNTH_ARGS)
 
 # FINE
 synth -top $::env(DESIGN_NAME) -run fine: {*}$::env(SYNTH_ARGS)
