@@ -30,6 +30,136 @@ proc net_pins {} {
   return $pins
 }
 
+# THRESHOLD SWAPS
+# A cell of another threshold flavour has the same footprint and pins, so swapping one needs
+# no new routing. The launching cells of the shortest paths at FF become slower flavours
+# until hold has its margin, where the paths through them keep their setup margin at SS;
+# the drivers of nets over the slew limit become faster flavours where hold allows. Only
+# what a swap cannot reach is left to buffers, which need routing.
+set swap_hold_margin 6
+set swap_setup_floor 15
+set swap_hold_floor 20
+
+# Instances are handled as timing objects throughout: their names carry brackets, which the
+# name lookups would read as patterns
+proc flavour_cell {cell step} {
+  # step 1: one flavour slower (SL to L, L to R); step -1: one flavour faster
+  set name [get_property $cell ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base vt]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  # Each corner has its own library of the cell: any one names the master
+  return [lindex [get_lib_cells -quiet */$base[lindex $order $index]] 0]
+}
+
+proc swap_flavour {cell lib_cell} {
+  set old [get_property $cell ref_name]
+  replace_cell $cell $lib_cell
+  return "$old [get_property $lib_cell name]"
+}
+
+# The worst slack of a kind (slack_max, slack_min) at any output pin of an instance
+proc output_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction==output"] {
+    set slack [get_property $pin $kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc swap_for_hold {margin setup_floor} {
+  set swaps 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    # Path data are collected before anything changes: the launching cell first
+    set starts {}
+    foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 5000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set cells {}
+      foreach point [lrange [get_property $path points] 0 end-1] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] eq "output"} {
+          lappend cells [get_cells -of_objects $pin]
+        }
+      }
+      lappend starts $cells
+    }
+    if {[llength $starts] == 0} break
+    set swapped 0
+    set done [dict create]
+    foreach cells $starts {
+      foreach cell $cells {
+        set name [get_full_name $cell]
+        if {[dict exists $done $name]} break
+        set lib_cell [flavour_cell $cell 1]
+        if {$lib_cell eq ""} continue
+        if {[output_slack $cell slack_max] < $setup_floor + 25} continue
+        set change [swap_flavour $cell $lib_cell]
+        if {[output_slack $cell slack_max] < $setup_floor} {
+          swap_flavour $cell [lindex [get_lib_cells */[lindex $change 0]] 0]
+          continue
+        }
+        puts "eco: $name $change"
+        dict set done $name 1
+        incr swapped
+        break
+      }
+    }
+    puts "eco: hold pass $pass, [llength $starts] endpoints under $margin ps, $swapped cells swapped to a slower flavour"
+    incr swaps $swapped
+    if {$swapped == 0} break
+  }
+  return $swaps
+}
+
+proc swap_for_slew {hold_floor} {
+  set swaps 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set drivers [dict create]
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+      # The report prints names plainly: brackets are escaped for the lookup
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        error "eco: slew report pin $name not found"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set cell [get_cells -of_objects $driver]
+        dict set drivers [get_full_name $cell] $cell
+      }
+    }
+    set swapped 0
+    dict for {name cell} $drivers {
+      set lib_cell [flavour_cell $cell -1]
+      if {$lib_cell eq ""} continue
+      if {[output_slack $cell slack_min] < $hold_floor} continue
+      puts "eco: $name [swap_flavour $cell $lib_cell]"
+      incr swapped
+    }
+    puts "eco: slew pass $pass, [dict size $drivers] drivers of pins over the limit, $swapped swapped to a faster flavour"
+    incr swaps $swapped
+    if {$swapped == 0} break
+  }
+  return $swaps
+}
+
+set hold_swaps [swap_for_hold $swap_hold_margin $swap_setup_floor]
+set slew_swaps [swap_for_slew $swap_hold_floor]
+puts "eco: $hold_swaps hold swaps, $slew_swaps slew swaps"
+# The incremental worst-slack figure goes stale after replace_cell (-1012.7 ps reported on
+# route-9 where the worst path had +18.6 ps), so timing is computed again in full
+sta::delays_invalid
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
 remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins]
@@ -66,7 +196,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $port_buffers output ports buffered"
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 2 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $swap_hold_margin -max_buffer_percent 5 -verbose
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -152,5 +282,49 @@ puts "eco: [dict size $touched] nets changed, $destroyed wires removed"
 global_route -end_incremental
 
 # ROUTING
-route_detail eco
+# The router can stop in a later round (DRT-1231) on a pin of a net that it ripped up near a
+# violation and that had no access point in this run: final-4 stopped so after 1 h on two
+# scan inputs that no edit had touched. Such nets lose their wires too, and routing starts again.
+proc eco_detail_route {} {
+  route_detail eco
+}
+
+# Removes the wires of the nets whose pins a router log names in DRT-1231; returns their count
+proc free_unreached_nets {log} {
+  set block [ord::get_db_block]
+  set source [open $log]
+  set text [read $source]
+  close $source
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set freed 0
+  foreach pin [lsort -unique $pins] {
+    set index [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: instance of pin $pin not found"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$index + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr freed
+    }
+  }
+  return $freed
+}
+
+for {set attempt 0} {1} {incr attempt} {
+  set log $build/eco_route_$attempt.log
+  if {![catch {tee -file $log eco_detail_route} message]} break
+  if {$message ne "DRT-1231" || $attempt == 3} {
+    error "eco: detailed routing failed ($message), see $log"
+  }
+  set freed [free_unreached_nets $log]
+  if {$freed == 0} {
+    error "eco: DRT-1231 with no wire left to remove, see $log"
+  }
+  puts "eco: routing again after DRT-1231, $freed more wires removed"
+}
 finish_routing eco
