@@ -255,9 +255,13 @@ foreach gate $slice_gates {
     lassign $entry iterm depth
     set net [$iterm getNet]
     set source [driver_of $net]
+    # A buffer that also feeds other cells stays, and goes with the enable cells: gate_hold
+    # reached the eight gates through one that stood 60 um from them
     while {$source ne "NULL" && [is_buffer $source]} {
       if {[llength [$net getITerms]] == 2} {
         lappend stale [$source getName]
+      } elseif {$source ni $enable_cells} {
+        lappend enable_cells $source
       }
       set net [[$source findITerm A] getNet]
       set source [driver_of $net]
@@ -302,8 +306,19 @@ foreach name [lsort -unique $stale] {
   }
 }
 set stale $removed
-if {[llength $stale]} {
-  remove_buffers {*}$stale
+# Buffers go by their timing objects: remove_buffers reads names as patterns, and skipped,
+# with a warning only, the seven buffers whose names hold brackets, among them three that took
+# the first slice gate's enable 250 um off its way and back (ports of top-12)
+set stale_cells {}
+foreach name $stale {
+  set cell [get_cells -quiet $name]
+  if {[llength $cell] != 1} {
+    error "ports: buffer $name not found"
+  }
+  lappend stale_cells $cell
+}
+if {[llength $stale_cells]} {
+  remove_buffers {*}$stale_cells
 }
 
 # Each gate input is taken from the head of its buffer tree, not from a leaf: the reset reached
