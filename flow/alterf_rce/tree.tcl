@@ -126,9 +126,11 @@ proc mean_arrival {pins} {
 # GATED BRANCHES
 # The builder leaves some gated branches early: 72 of 237 gates had their registers more than
 # 30 ps ahead of the free registers' median of 895 ps (tree-8), among them the write and read
-# request port registers at 748 and 734 ps. Each of the top's own gates gets delay buffers on its
-# output until its registers come within 15 ps of the free registers' median. The gate keeps
-# its clock, so its enable check is unchanged. A first version aimed at the mean of all the
+# request port registers at 748 and 734 ps. Each of the top's own gates gets delay buffers
+# ahead of its clock pin until its registers come within 15 ps of the free registers' median.
+# The gate's clock moves with its registers, so its enable, which comes from registers on the
+# free tree, gains the same time (top-12 put 412 buffers of about 18 ps behind 237 gates, whose
+# enables then missed by up to 326 ps). A first version aimed at the mean of all the
 # registers, which rose with each delay and left more branches behind in each pass.
 proc balance_gated_branches {root flop_pins slice_gates} {
   set block [ord::get_db_block]
@@ -164,16 +166,16 @@ proc balance_gated_branches {root flop_pins slice_gates} {
       if {![llength $pins]} continue
       set deficit [expr {$median - [mean_arrival $pins]}]
       if {$deficit > 15.0} {
-        lappend plan [list $net [expr {min(10, max(1, int(round($deficit / 18.0))))}]]
+        lappend plan [list [$gate findITerm CLK] [expr {min(10, max(1, int(round($deficit / 18.0))))}]]
       }
     }
     puts [format "tree: pass %d, %d gated branches more than 15 ps ahead of the free registers' median of %.1f ps" \
       $pass [llength $plan] $median]
     if {![llength $plan]} break
     foreach entry $plan {
-      lassign $entry net count
+      lassign $entry clock count
       for {set i 0} {$i < $count} {incr i} {
-        set net [delay_loads $net [input_loads $net] "gate_delay_$inserted"]
+        delay_loads [$clock getNet] [list $clock] "gate_delay_$inserted"
         incr inserted
       }
     }
