@@ -39,6 +39,15 @@ estimated from placement. A figure that the run did not produce is marked "not r
    final-3, rce_slice, "ECO on route-9 (23 hold buffers, 3 port buffers), stopped in detailed routing at the session's end", "+18.6 (before rerouting)", 0, "+2.3 (estimate after repair)", 0, "4,167 after round 0", not written, "Slice sign-off, second full run"
    signoff-r9, rce_slice, "full sign-off run on route-9 without the ECO", +14.9, 0, "-3.8 (FF, 11 endpoints)", 0, see record, see record, "Slice sign-off, second full run"
    place-11, alterf_rce, "top from synthesis with the gate hold register, port gates and gated-branch balance, stopped in global placement's repair at the session's end", not run, not run, not run, not run, not run, not written, Top routability
+   final-4, rce_slice, "ECO on route-9: 173 threshold swaps, then 6 hold buffers and 3 port buffers; detailed routing stopped in round 2 by DRT-1231", "+18.6 (after the swaps)", 0, "+3.1 (after the swaps)", 0, "1,560 after round 0, 711 after round 1", not written, "Slice ECO, RTL comparison and grid"
+   rtl-0 and rtl-5, rce_slice, "rtl and equiv checks on the floorplan netlist, before and after the synthesis and RTL changes", not run, not run, not run, not run, not run, "35,398 and 35,138 synthesized cells", "Slice ECO, RTL comparison and grid"
+   place-12, alterf_rce, "top from synthesis with the gate hold register, root at the spine centre, port gates (top-12)", -16.0, -16.3, not run, not run, not run, not written, Top routability
+   tree-9, alterf_rce, "clock tree of place-12 with the gated-branch balance behind the gates", not run, not run, not run, not run, not run, "slice pins 657.1 ps + 268.9 ps insertion, top registers 922.6 ps (mean); 412 delay buffers on 237 gated branches", Top routability
+   cts-4, alterf_rce, "clock-tree repair of tree-9, stopped by hand after 1,590 rounds", -145.9, "-403.0 before repair, 817 endpoints", not run, not run, not run, not written, Top routability
+   tree-t3, alterf_rce, "tree stage on place-12 with the balancing delay ahead of the gates (trial)", not run, not run, not run, not run, not run, "361 delay buffers; slice pins 682.7 ps, top registers 938.6 ps", Top routability
+   place-5, rce_slice, "detailed placement of the new RTL and grid (slice-10)", +32.9, 0, not run, not run, not run, "10,036 with macros; 51%", "Slice ECO, RTL comparison and grid"
+   cts-5, rce_slice, "clock tree and repair (slice-10)", +8.4, 0, +4.0, not run, not run, "10,562 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   groute-7, rce_slice, "global route and repair (slice-10)", +20.7, 0, +3.8, 0, not run, "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -95,3 +104,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-11, both, .ci/run from a clean clone, passed, "15 min 16 s at cdd448a, beside route-8; mutants slice 96.7% and 90%, engine 90% and 90%", 
    ci-12, both, .ci/run from a clean clone, passed, "14 min 7 s at 481da01, beside route-9 and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors as ci-9", Later survivors
    ci-13, both, .ci/run from a clean clone, passed, "16 min 18 s at 6247200, with every gate inferred again, beside route-9's last rounds and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
+   ci-14, both, .ci/run from a clean clone, passed, "15 min 48 s at 0c101c2, with the new slice RTL and synthesis, beside the slice's global route and the top's synthesis; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors

@@ -422,3 +422,44 @@ the placement stage's repair; with the read request port and the swap unit's por
 registers ungated (``place-10``), the placement stage began at -312.1 ps over 828 endpoints,
 where ``place-8`` had ended at -2.4 ps. The change was reverted; its check of the register list
 had been seen to fail on a name that synthesis merges away (the swap unit's ``port_slice``).
+
+
+Gate enables after the new root (``top-12``)
+--------------------------------------------
+
+``top-12`` is the top from synthesis with the gate hold register and the three flow changes above,
+on the slices of ``groute-6`` (views from its clock tree). The ports stage moved 11 root cells to
+the spine centre with 17 enable cells beside them, and 4 port register gates with 6 copied enable
+gates; the tree stage balanced the gated branches in three passes (177, 62 and 0 over the free
+registers' median of 918.5 ps, 412 delay buffers) and put the slices' clk pins at 657.1 ps and the
+top's registers at 922.6 ps. Placement ended at -16.0 ps. After the tree and wire repair, 817
+endpoints missed at SS, worst -403.0 ps; the stage's timing repair had reached -145.9 ps after
+1,590 rounds, with the slice gates still worst, when it was stopped.
+
+============================== =========== ========= ==================================================
+Group (after the tree)         Endpoints   Worst ps  Cause
+============================== =========== ========= ==================================================
+enables of the slice gates     8           -399.4    ``gate_hold`` to the gates through three repair
+                                                     buffers that still took the old way, 250 um
+                                                     out and back; the gates' clock at 307 ps, the
+                                                     register's at 943 ps, ICG setup 99.8 ps
+swap unit grant                8           -353.4    a slice's ``ts_req_entry`` at 1,180.5 ps, 217 ps
+                                                     of wire and nine gates and two buffers of the
+                                                     take logic
+enables of the port gates      not counted -325.6    the sequencer's enable logic (eight gates) and
+                                                     250 ps of wire to the copy of its gate at the
+                                                     port registers, whose clock was at 697 ps
+write port data registers      375         -94.9     the write port's select at the south edge
+read request port registers    42          -119.1
+============================== =========== ========= ==================================================
+
+The three buffers on the first slice gate's enable were in the ports stage's list to remove, but
+``remove_buffers`` reads names as patterns and skipped, with a warning only, the seven whose names
+hold brackets. The stage now hands it the timing objects (1,607 removed where 1,600 were), and
+moves a buffer of the enable cone that also feeds other cells with the enable cells (the one from
+``gate_hold`` to the eight gates stood 60 um away). The tree stage now puts the balancing delay
+ahead of a gate's clock pin rather than behind its output, so that the gate's clock, and with it
+the time for its enable, moves with its registers.
+
+The swap unit's take from the far slices stays open: the comparison of a slice's request entry
+with the registered copy (``live``) feeds the take and the grant in the same cycle.

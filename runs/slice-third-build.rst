@@ -1,0 +1,96 @@
+Slice ECO, RTL comparison and grid
+==================================
+
+Three of signoff-r9's open items were followed to their causes on route-9: hold and slew by
+an ECO of threshold swaps, the RTL comparison by reading the synthesized netlist against the RTL,
+and the IR drop by reading the drop map and the grid. The RTL and grid changes that came out of
+this need a new build of the slice, which started as slice-10.
+
+ECO by threshold swaps (final-4)
+--------------------------------
+
+A cell of another threshold flavour has the same footprint and pins, so swapping one costs no
+routing. The final stage now swaps before it buffers. The launching cell of every path under
+6 ps of hold at FF goes one flavour slower (SLVT to LVT, LVT to RVT) where its paths keep 15 ps
+of setup, and the driver of a pin over the slew limit goes one flavour faster where hold keeps
+20 ps. Only what the swaps cannot reach is left to buffers. On route-9:
+
+============================== ===================== =====================
+Figure (flow, extracted)       before                after the swaps
+============================== ===================== =====================
+setup, SS                      +18.6 ps              +18.6 ps
+hold, FF                       -3.8 ps               +3.1 ps
+endpoints under 6 ps of hold   175                   5
+pins over the slew limit       6 (one net)           0
+cells swapped                                        173 slower, 1 faster
+============================== ===================== =====================
+
+The slew miss was a single net, the gather's select ``net1954`` with 60 loads, whose BUFx6f
+went from LVT to SLVT. Each swap reads its paths' setup slack again. After ``replace_cell`` the
+incremental worst slack read -1012.7 ps while the worst path had +18.6 ps, so the stage
+computes timing again in full before it goes on.
+
+The ECO then buffered three output ports and added six hold buffers for the five endpoints that
+no swap reached, which touched 401 nets with their neighbours (final-3 touched 1,335). Detailed
+routing stood at 1,560 violations after round 0 and 711 after round 1, and stopped in round 2
+with DRT-1231 on the scan inputs of ``u_readin/meta[1][125]`` and
+``u_encode_path/u_fill_buffer/line[945]``, which no edit had touched and which the router had
+ripped up near a violation. The stage now removes the wires of the nets that such an error names
+and routes again, at most three times. The log parsing was run on final-4's log; a second
+routing attempt has not run yet.
+
+RTL comparison
+--------------
+
+The comparison's misses came from synthesis, not from the layout (equiv passed). Four causes
+were found by reading the synthesized slice against the RTL:
+
+- The memory pass widened register arrays (``u_tracker.cte`` from 16 x 64 into 2 x 512, the
+  tracker status), so their registers lost their RTL names.
+- It pulled address registers into read ports (``release_entry``, ``mark_head``,
+  ``record_head``, ``write_done_entry``), which left their loads without a partner
+  (``sq_cpl_page``, ``ts_req_old``, ``mark_count`` and others).
+- It dropped the two constant low bits of ``u_ring.record_words`` and shifted the names of the
+  rest.
+- ``wo_sector_en[0]`` was a flop without reset that only ever loaded 1, which synthesis tied to
+  1 while the RTL started it unknown. The remap's gather flops held two record bits that are
+  always zero, with the same effect.
+
+The coarse synthesis steps are now written out with ``memory -nomap -nordff -nowiden``, the ring
+keeps the sector count and forms the word count where it is read, the low sector enable is a
+constant in the RTL, and the remap's gather holds only the record bits that carry data. On the
+slice's floorplan netlist, ``signoff run --only rtl,equiv``:
+
+================================= ========================= =========================
+Figure                            before                    after
+================================= ========================= =========================
+outputs equal to the RTL          791 of 792                792 of 792
+registers' next states proved     9,110 less 339            9,194 of 9,194
+registers without a partner       106 RTL, 86 netlist       none
+equiv                             passed                    passed
+slice synthesis                   35,398 cells, 8,935.6 um2 35,138 cells, 8,918.5 um2
+top synthesis                     51,950 cells, 8,192.9 um2 54,013 cells, 8,303.5 um2
+================================= ========================= =========================
+
+The top grows by 2,105 cells in its sequencer, whose arrays the memory pass no longer widens.
+The slice and top benches and both four-state reset simulations pass on the new RTL. The top's
+own RTL comparison has not been run.
+
+IR drop
+-------
+
+signoff-r9's worst VDD point, 4.68 mV, was one of nine over 0.6%, all within 3 um of each other.
+The median drop was 0.08 mV and the 99.9th percentile 1.48 mV. The nine lie at the end of the row
+segments between the ring and the remap stores, where rows stop at the remap store's halo
+(x = 82.57 um), 5.2 um past the last M5 strap with a via to the rails (x = 77.33 um), under two
+clock buffers of the remap store and the packer. M1 and M2 rails of 18 nm carry that current
+alone. The M5 straps now come every 2.7 um, so that no row end is more than 2.7 um from a strap;
+on route-9's macro placement that row end is 2.5 um from one. The drop is measured again on the
+new build.
+
+New build (slice-10)
+--------------------
+
+slice-10 is the slice of the new RTL and grid from synthesis, at 8 threads: 35,138 cells after
+synthesis (260 fewer), die 157.194 x 130.950 um (157.140 before), setup +32.9 ps after placement,
++8.4 ps and hold +4.0 ps after its clock tree.

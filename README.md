@@ -12,14 +12,18 @@ gating at both levels.
 
 The design is **not signed off**. This checkout holds the specification, the protocol models, the
 RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
-current RTL, on a new outline with its pins clear of the span under the package keep-out, was routed
-to 0 violations (route-9) and has had its second full sign-off run (signoff-r9, without its ECO,
-whose routing had not finished): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two
-port buffers, IR (0.669%) and the RTL comparison stand open in `signoff/pending`. The top has been
-placed on that slice (timing within 2.4 ps); after its clock tree (tree-8) the clock gates' enable
-checks and the branches behind gates that the tree builder left early led its misses, and the flow
-now places the clock root and the ports' gates for them and balances the gated branches. It has not
-been routed.
+previous RTL was routed to 0 violations (route-9) and had its second full sign-off run (signoff-r9,
+without its ECO): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two port buffers,
+IR (0.669%) and the RTL comparison stand open in `signoff/pending`. The final stage now repairs hold
+and slew by threshold swaps, which need no routing (on route-9 the estimate went to +3.1 ps), and
+routes again where the router stops on a pin without access. The RTL comparison's misses came from
+synthesis; with the synthesis and RTL changes that followed it proves every register of the new
+netlist. The slice of that RTL, on a grid with M5 straps every 2.7 um against the IR drop
+(slice-10), passed global route at +20.7 ps with hold at +3.8 ps and is being routed. The top, built
+from synthesis with the new clock root (top-12), missed by 403 ps after its tree, led by the slice
+gates' enables, which repair buffers that the ports stage had failed to remove took 250 um out of
+their way; the flow now removes them and delays each gate's clock with its registers. The top of
+the new RTL (top-13) is being placed on slice-10's views. It has not been routed.
 
 ## Targets and results
 
@@ -31,13 +35,14 @@ commit is the one that holds the run's inputs.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Setup, slice | slack >= 0 | +14.9 ps at SS in both modes in sign-off on the routed slice (route-9 without its ECO); the previous RTL gave -72.4 ps (signoff-r7) | signoff-r9, Slice sign-off, second full run | 725b67b |
-| Hold, slice | slack >= 0 | -3.8 ps at FF on 11 endpoints in sign-off (route-9 without its ECO; the ECO's repair took the estimate to +2.3 ps, its routing not finished); shift hold on the inputs met | signoff-r9, Slice sign-off, second full run | 725b67b |
-| Slew, slice | Liberty's limits | 6 pins over 320 ps at SS, worst 326.5 ps (was 148 pins, 451.5 ps) | signoff-r9 | 725b67b |
+| Hold, slice | slack >= 0 | -3.8 ps at FF on 11 endpoints in sign-off (route-9 without its ECO); the ECO's threshold swaps took the estimate to +3.1 ps (173 swaps, its routing not finished); shift hold on the inputs met | signoff-r9, final-4, Slice ECO, RTL comparison and grid | 725b67b, e42be49 |
+| Slew, slice | Liberty's limits | 6 pins over 320 ps at SS, worst 326.5 ps, on one net (was 148 pins, 451.5 ps); its driver's swap to SLVT brings it under the limit in the ECO's estimate | signoff-r9, final-4 | 725b67b, e42be49 |
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
+| RTL comparison, slice | every register and output proved equal | 9,194 of 9,194 registers and 792 of 792 outputs on the floorplan netlist of the new synthesis (rtl-5); route-9's netlist, of the old synthesis, had 339 registers apart | rtl-5, Slice ECO, RTL comparison and grid | 6147275 |
 | Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
-| Setup, top, after the clock tree | slack >= 0 | -365.0 ps over 829 endpoints before timing repair: clock gate enables (38 gates, and the 8 slice gates at -137 to -177 ps), the write and read request ports behind early gated branches, the swap unit's take from the far slices (-274.5 ps) | tree-8, Top routability | 48b4758 |
+| Setup, top, after the clock tree | slack >= 0 | -403.0 ps over 817 endpoints before timing repair, -145.9 ps after 1,590 rounds of it (stopped): the slice gates' enables through stale repair buffers (-399.4 ps), the swap unit's take from the far slices (-353.4 ps), the port gates' enables (-325.6 ps) | tree-9, cts-4, Top routability | 01b2e82 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
-| Top clock tree | port registers within 45 ps of their mean | free registers 875 to 930 ps (10th to 90th percentile), registers behind the top's gates at a median of 856 ps, 72 of 237 gated branches over 30 ps early (tree-8); port registers 852 to 874 ps with the snoop port registers 76 ps late and a few write-out ones early (tree-7) | tree-7, tree-8, Top routability | 48b4758 |
+| Top clock tree | port registers within 45 ps of their mean | free registers at a median of 918.5 ps and every gated branch within 15 ps of it after 412 delay buffers (tree-9); slice clk pins 657.1 ps with 268.9 ps of insertion; port registers 852 to 874 ps with the snoop port registers 76 ps late and a few write-out ones early (tree-7) | tree-7, tree-9, Top routability | 48b4758, 01b2e82 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
@@ -48,15 +53,14 @@ commit is the one that holds the run's inputs.
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
-| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins); top not run | signoff-r9 | 725b67b |
+| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins), at a row end 5.2 um from its last M5 strap; the straps are now every 2.7 um, not yet measured; top not run | signoff-r9, Slice ECO, RTL comparison and grid | 725b67b, 0c101c2 |
 | Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
-Open: the slice's ECO (its detailed routing), hold, slew, two port buffers, IR and the RTL
-comparison from signoff-r9, and its views from the routed slice; the top's placement and tree with
-the new root, port gates and gated-branch balance, its port registers (a few groups outside 45 ps
-of their mean), the swap unit's take from the far slices, repair, routing and sign-off; IR and
-power of the top; RTL freeze.
+Open: the routing of slice-10, its ECO and views from the routed slice, and its sign-off run (hold,
+slew, port buffers, IR and the RTL comparison to be judged again); the top of the new RTL with
+the mended ports and tree stages, the swap unit's take from the far slices, repair, routing and
+sign-off; IR and power of the top; RTL freeze.
 
 ## Using the repository
 
