@@ -224,16 +224,20 @@ slices, so it takes a request in two steps and no path crosses the spine twice i
 
 - It registers each slice's ``ts_req_valid`` and ``ts_req_entry`` as they arrive.
 - In the next cycle it picks a slice round-robin from those registers and its own sticky bits,
-  and takes the request if that slice's pins still show the same entry. Each slice gives one
-  live bit from its own pins, which is ANDed with the pick. The take loads the pending valid,
-  slice, entry and mask, and the grant.
+  and takes the request if that slice's pins still show it. Each slice gives one live bit, its
+  request valid, which is ANDed with the pick. The take loads the pending valid, slice, entry
+  and mask, and the grant.
 - In the cycle after the take it loads the payload (``ts_req_page``, ``ts_req_old``,
   ``ts_req_new``) through an AND-OR selected by a registered copy of the pick. The copy is
   loaded from the pick alone, which comes from the unit's own registers, so it can also be
   placed beside the slices with the select gates. The pending CAS can be loaded into the port
   register from the following cycle.
 
-The payload fetch relies on one behaviour of the slice. The tracker loads its payload registers
+The take and the payload fetch rely on two behaviours of the slice. The tracker changes
+``ts_req_entry`` only while ``ts_req_valid`` is low, and keeps the request low for at least two
+cycles after it falls (its idle and pick cycles), so a request that is up in two cycles running
+shows one entry, the registered one; the slice bench fails a run in which the entry changes
+while the request stays up. The tracker loads its payload registers
 only on the edge that raises ``ts_req_valid`` (the end of its pick cycle, in which the pins are
 low), so a payload that was on the pins with the request in the take cycle is still there in the
 next cycle, whether the request is granted or withdrawn in between. A pending CAS whose entry is

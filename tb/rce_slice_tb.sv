@@ -543,8 +543,11 @@ module rce_slice_tb;
       payload_held = {ts_req_page, ts_req_old, ts_req_new};
       request_shown = ts_req_valid && ts_block == 0 && !taken[ts_req_entry] && !entry_hit[ts_req_entry];
       request_payload = {ts_req_entry, ts_req_page, ts_req_old, ts_req_new};
-      // The swap unit takes only a request that the pins showed with one entry in two cycles running.
-      request_steady = ts_req_valid && prior_request_valid && ts_req_entry == prior_request_entry;
+      // The swap unit takes a request that the pins showed in two cycles running, and reads its
+      // entry from the first: the entry must not change while the request stays up.
+      if (ts_req_valid && prior_request_valid && ts_req_entry != prior_request_entry)
+        fail("CAS request entry changed while the request stayed up");
+      request_steady = ts_req_valid && prior_request_valid;
       prior_request_valid = ts_req_valid;
       prior_request_entry = ts_req_entry;
       if (ts_block > 0) ts_block--;

@@ -795,7 +795,7 @@ begin
     top[old_port.slice].issued[old_port.entry] := true;
   endif;
 
-  -- request take: registered valid and entry, taken only if the pins still show that entry,
+  -- request take: registered valid and entry, taken only if the pins still show a request,
   -- with the payload fetched in the next cycle
   for i: SliceId do
     ClearRef(top[i].grant);
@@ -817,7 +817,7 @@ begin
   endfor;
   if pick_found & !old_pending.valid then
     e := old_top[pick].seen.entry;
-    live := !GRANT_PIN_TIMING | Names(old_slice[pick].req, e);
+    live := !GRANT_PIN_TIMING | old_slice[pick].req.valid;
     if live then
       pending.valid := true;
       pending.slice := pick;

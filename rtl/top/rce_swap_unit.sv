@@ -94,7 +94,10 @@ module rce_swap_unit
   // TAKE
   // Requests of an entry that is pending, issued or aborted are stale copies on the pins. The
   // pick comes from registers only and each slice's pins add one live bit, so the take crosses
-  // the spine once.
+  // the spine once. The live bit is the request valid alone: a slice changes its entry only
+  // with the request low, and keeps it low for two cycles, so a request that was up in the last
+  // cycle and is up now shows the registered entry. Comparing the entry as well put eight gates
+  // after the far slices' wire (-353 ps after the top's tree).
   logic [SLICES-1:0]                held;
   logic [SLICES-1:0]                eligible;
   logic [SLICES-1:0]                live;
@@ -109,7 +112,7 @@ module rce_swap_unit
                 || 1'(aborted[s] >> seen_entry[s])
                 || (pending_valid && pending_slice[s] && (pending_entry == seen_entry[s]));
       eligible[s] = seen_valid[s] && !held[s];
-      live[s] = slice_req_valid[s] && (slice_req_entry[s] == seen_entry[s]);
+      live[s] = slice_req_valid[s];
     end
   end
 
