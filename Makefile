@@ -309,13 +309,13 @@ ci-function: ci-function-slice ci-function-top
 
 ci-function-slice:
 	mkdir -p $(dir $(SIGNOFF_CI))
-	signoff run signoff/rce_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/rce_slice \
+	signoff run signoff/rce_slice.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/rce_slice \
 	  >$(SIGNOFF_CI)-rce_slice.log 2>&1 || { tail -n 40 $(SIGNOFF_CI)-rce_slice.log; exit 1; }
 	tail -n 25 $(SIGNOFF_CI)-rce_slice.log
 
 ci-function-top:
 	mkdir -p $(dir $(SIGNOFF_CI))
-	signoff run signoff/alterf_rce.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/alterf_rce \
+	signoff run signoff/alterf_rce.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/alterf_rce \
 	  >$(SIGNOFF_CI)-alterf_rce.log 2>&1 || { tail -n 40 $(SIGNOFF_CI)-alterf_rce.log; exit 1; }
 	tail -n 25 $(SIGNOFF_CI)-alterf_rce.log
 

@@ -91,6 +91,10 @@ Function runs (``signoff run --only``), with the figures that they printed:
    coverage-1, alterf_rce, coverage, PARTIAL (passed), "lines 98.84%, branches 98.21%", 
    coverage-2, alterf_rce, coverage, PARTIAL (passed), "lines 98.85%, branches 98.22%, with the merge by column", 
    reset-x-1, both, scripts/reset_x.sh (Icarus four-state), PASS, "slice 10,953 and engine 9,838 samples known; bad input fails", 
+   coverage-3, rce_slice, coverage at the frozen RTL, PARTIAL (passed), "lines 98.99%, branches 98.56%", RTL freeze
+   coverage-3, alterf_rce, coverage at the frozen RTL, PARTIAL (passed), "lines 98.87%, branches 98.23%", RTL freeze
+   top-rtl-1, alterf_rce, "rtl and equiv checks on the floorplan netlist of the new synthesis", PARTIAL (both passed), "rtl 6 of 6 items, 703 s", RTL freeze
+   model-3, protocol, make model, no error, "7.4 M and 9.9 M states, with the swap unit's live bit from the valid alone", 
    power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
@@ -105,3 +109,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-12, both, .ci/run from a clean clone, passed, "14 min 7 s at 481da01, beside route-9 and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors as ci-9", Later survivors
    ci-13, both, .ci/run from a clean clone, passed, "16 min 18 s at 6247200, with every gate inferred again, beside route-9's last rounds and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
    ci-14, both, .ci/run from a clean clone, passed, "15 min 48 s at 0c101c2, with the new slice RTL and synthesis, beside the slice's global route and the top's synthesis; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
+   ci-15, both, .ci/run from a clean clone, passed, "19 min 52 s at 9a4adcd, with the swap unit's live bit from the valid alone, beside the slice's routing and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors

@@ -1,0 +1,53 @@
+RTL freeze
+==========
+
+The RTL is frozen at commit 9a4adcd. From here an RTL change needs a reason from a report, a
+review finding or a failing test, and names it in its commit.
+
+The last changes before the freeze came from the first full pass:
+
+- The slice gates take their reset and wake term from a register of their own (``gate_hold``),
+  after the top's tree showed their enables through the reset distribution.
+- The write-out's low sector enable is a constant, the ring keeps the sector count of a page
+  record, and the remap's gather holds only the record bits that carry data, so that synthesis
+  keeps every register that the RTL has (RTL comparison, rtl-5).
+- The swap unit's live bit is the request valid alone, which takes the entry compare off the
+  path from the far slices (-353.4 ps after the top's tree in top-12).
+
+The top's RTL comparison passes on the floorplan netlist of its new synthesis (top-rtl-1, at the
+RTL before the swap unit change: rtl 6 of 6 items, equiv passed), as the slice's does (rtl-5).
+The swap unit change was checked by the pipeline model and both benches, not yet by a
+comparison of its netlist.
+
+With the frozen RTL, coverage joins CI at both levels, beside lock, design, bench and mutants.
+
+================================= ======================== =============================
+Figure                            Value                    Run
+================================= ======================== =============================
+slice line coverage               98.99% (879 of 888)      coverage-3
+slice branch coverage             98.56% (342 of 347)      coverage-3
+engine line coverage              98.87% (1,664 of 1,683)  coverage-3
+engine branch coverage            98.23% (666 of 678)      coverage-3
+slice mutants, all and control    96.7% and 90%            ci-15
+engine mutants, all and control   90% and 90%              ci-15
+page rate, mixed workload         67.67 cycles a page      top bench at 9a4adcd
+================================= ======================== =============================
+
+Slice area
+----------
+
+The slice of the frozen RTL after global route (groute-7, the frozen slice RTL with the grid of
+M5 straps every 2.7 um) holds:
+
+========================= ========= ============
+Part                      Count     Area (um2)
+========================= ========= ============
+standard cells            41,541    6,658.0
+tap cells                 2,453     71.5
+SRAMs                     4         3,872.4
+core                                19,869.5
+========================= ========= ============
+
+That is 53.4% of the core, on a die of 157.194 x 130.950 um. The floorplan stage sizes the core
+from the synthesized cell area with the measured growth to routing and the tap share, so this
+outline is the one that 53% gives.

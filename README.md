@@ -23,7 +23,10 @@ netlist. The slice of that RTL, on a grid with M5 straps every 2.7 um against th
 from synthesis with the new clock root (top-12), missed by 403 ps after its tree, led by the slice
 gates' enables, which repair buffers that the ports stage had failed to remove took 250 um out of
 their way; the flow now removes them and delays each gate's clock with its registers. The top of
-the new RTL (top-13) is being placed on slice-10's views. It has not been routed.
+the new RTL (top-14) is being placed on slice-10's views. It has not been routed.
+
+The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
+report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ commit is the one that holds the run's inputs.
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
-| Coverage, both levels | 90% lines and branches | slice 98.97% and 98.57% (coverage-1), engine 98.85% and 98.22% (coverage-2) | coverage-1, coverage-2 | 94030e3, d321165 |
+| Coverage, both levels | 90% lines and branches | slice 98.99% and 98.56%, engine 98.87% and 98.23% at the frozen RTL | coverage-3, RTL freeze | 9a4adcd |
 | SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement (place-3) | check_vt | c59bdcc |
 | Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
@@ -58,9 +61,9 @@ commit is the one that holds the run's inputs.
 | Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
 
 Open: the routing of slice-10, its ECO and views from the routed slice, and its sign-off run (hold,
-slew, port buffers, IR and the RTL comparison to be judged again); the top of the new RTL with
-the mended ports and tree stages, the swap unit's take from the far slices, repair, routing and
-sign-off; IR and power of the top; RTL freeze.
+slew, port buffers, IR and the RTL comparison to be judged again); the top of the frozen RTL with
+the mended ports and tree stages and the swap unit's shorter take (top-14), its repair, routing
+and sign-off; IR and power of the top.
 
 ## Using the repository
 
@@ -71,7 +74,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (19 min 53 s in run ci-10) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (19 min 53 s in run ci-10) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
