@@ -48,6 +48,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    place-5, rce_slice, "detailed placement of the new RTL and grid (slice-10)", +32.9, 0, not run, not run, not run, "10,036 with macros; 51%", "Slice ECO, RTL comparison and grid"
    cts-5, rce_slice, "clock tree and repair (slice-10)", +8.4, 0, +4.0, not run, not run, "10,562 with macros; 53%", "Slice ECO, RTL comparison and grid"
    groute-7, rce_slice, "global route and repair (slice-10)", +20.7, 0, +3.8, 0, not run, "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   route-10, rce_slice, "detailed routing of groute-7 (12 threads), stopped at the session's end in round 3", not run, not run, not run, 0, "19,343 after round 0, 3,929 after round 1, 2,838 after round 2", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14), stopped at the session's end in global placement's repair", not run, not run, not run, not run, not run, not written, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -94,6 +96,7 @@ Function runs (``signoff run --only``), with the figures that they printed:
    coverage-3, rce_slice, coverage at the frozen RTL, PARTIAL (passed), "lines 98.99%, branches 98.56%", RTL freeze
    coverage-3, alterf_rce, coverage at the frozen RTL, PARTIAL (passed), "lines 98.87%, branches 98.23%", RTL freeze
    top-rtl-1, alterf_rce, "rtl and equiv checks on the floorplan netlist of the new synthesis", PARTIAL (both passed), "rtl 6 of 6 items, 703 s", RTL freeze
+   top-rtl-2, alterf_rce, "rtl and equiv checks on the floorplan netlist of the synthesis at the frozen RTL", PARTIAL (both passed), "rtl 6 of 6 items, 595 s", RTL freeze
    model-3, protocol, make model, no error, "7.4 M and 9.9 M states, with the swap unit's live bit from the valid alone", 
    power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
@@ -110,3 +113,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-13, both, .ci/run from a clean clone, passed, "16 min 18 s at 6247200, with every gate inferred again, beside route-9's last rounds and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
    ci-14, both, .ci/run from a clean clone, passed, "15 min 48 s at 0c101c2, with the new slice RTL and synthesis, beside the slice's global route and the top's synthesis; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
    ci-15, both, .ci/run from a clean clone, passed, "19 min 52 s at 9a4adcd, with the swap unit's live bit from the valid alone, beside the slice's routing and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
+   ci-16, both, .ci/run from a clean clone, passed, "17 min 42 s at 2fbd572, with coverage at both levels (slice 117 s, engine 145 s); mutants slice 96.7% and 90%, engine 90% and 90%", RTL freeze

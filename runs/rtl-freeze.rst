@@ -14,10 +14,9 @@ The last changes before the freeze came from the first full pass:
 - The swap unit's live bit is the request valid alone, which takes the entry compare off the
   path from the far slices (-353.4 ps after the top's tree in top-12).
 
-The top's RTL comparison passes on the floorplan netlist of its new synthesis (top-rtl-1, at the
-RTL before the swap unit change: rtl 6 of 6 items, equiv passed), as the slice's does (rtl-5).
-The swap unit change was checked by the pipeline model and both benches, not yet by a
-comparison of its netlist.
+The top's RTL comparison passes on the floorplan netlist of its synthesis at the frozen RTL
+(top-rtl-2: rtl 6 of 6 items, equiv passed; top-rtl-1 had passed before the swap unit change), as
+the slice's does (rtl-5).
 
 With the frozen RTL, coverage joins CI at both levels, beside lock, design, bench and mutants.
 

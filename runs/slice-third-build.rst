@@ -94,3 +94,21 @@ New build (slice-10)
 slice-10 is the slice of the new RTL and grid from synthesis, at 8 threads: 35,138 cells after
 synthesis (260 fewer), die 157.194 x 130.950 um (157.140 before), setup +32.9 ps after placement,
 +8.4 ps and hold +4.0 ps after its clock tree.
+
+.. image:: rce_slice-placed-slice10.png
+   :alt: slice-10 after placement: the source SRAMs at the west and east edges, the ring and remap stores on the south edge, the pins on the north edge
+
+
+Routing of slice-10 (route-10) began from groute-7 at 12 threads, as route-9 did:
+
+================= ======================== ========================
+Round             route-9 (5.4 um straps)  route-10 (2.7 um straps)
+================= ======================== ========================
+0                 16,751 in 33 min         19,343 in 38 min
+1                 2,728 in 48 min          3,929 in 50 min
+2                 2,107 in 32 min          2,838 in 39 min
+================= ======================== ========================
+
+M3 spacing and shorts after round 0 were about twice route-9's (1,781 against 926 spacing
+markers), where the denser straps' M2 to M5 via stacks take M3 and M4 tracks. The run was
+stopped at the session's end during round 3; the slice is to be routed again from groute-7.

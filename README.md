@@ -19,11 +19,13 @@ and slew by threshold swaps, which need no routing (on route-9 the estimate went
 routes again where the router stops on a pin without access. The RTL comparison's misses came from
 synthesis; with the synthesis and RTL changes that followed it proves every register of the new
 netlist. The slice of that RTL, on a grid with M5 straps every 2.7 um against the IR drop
-(slice-10), passed global route at +20.7 ps with hold at +3.8 ps and is being routed. The top, built
+(slice-10), passed global route at +20.7 ps with hold at +3.8 ps; its first routing (route-10)
+had 2,838 violations after three rounds when it was stopped. The top, built
 from synthesis with the new clock root (top-12), missed by 403 ps after its tree, led by the slice
 gates' enables, which repair buffers that the ports stage had failed to remove took 250 um out of
 their way; the flow now removes them and delays each gate's clock with its registers. The top of
-the new RTL (top-14) is being placed on slice-10's views. It has not been routed.
+the frozen RTL (top-14) was started on slice-10's views and stopped in global placement. It has
+not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
@@ -74,7 +76,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (19 min 53 s in run ci-10) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (17 min 42 s in run ci-16) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
