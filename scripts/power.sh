@@ -151,19 +151,29 @@ for run in "${runs[@]}"; do
 done
 
 # AGAINST FULL LOAD
+# Full load is the workload's window with every SRAM enabled in every cycle, so its SRAMs count
+# at their full figures. The idle limit is taken against standard cells alone on both sides,
+# which is the stricter reading. The ratio against the window's own SRAM enables is printed too.
 figure() {
     awk -v key="$2" '$1 == key {print $2}' "$out/$1.result"
 }
-awk -v full_cells="$(figure workload cells)" -v full_total="$(figure workload total)" \
+awk -v full_cells="$(figure workload cells)" -v full_window="$(figure workload total)" \
+    -v full_srams="$(figure workload srams_every_cycle)" \
     -v idle_cells="$(figure idle cells)" -v idle_total="$(figure idle total)" \
     -v partial_cells="$(figure partial cells)" -v partial_total="$(figure partial total)" \
     -v idle_asserted="$(figure idle idle_asserted)" -v partial_asserted="$(figure partial idle_asserted)" '
 function verdict(pass) { return pass ? "PASS" : "FAIL" }
 BEGIN {
+    if (full_srams == "" || full_srams <= 0) {
+        print "power: FAIL (no full-load SRAM figure in the workload result)"
+        exit 1
+    }
+    full_total = full_cells + full_srams
     printf "\n%-22s %14s %8s %14s %8s\n", "", "cells mW", "of full", "with SRAMs mW", "of full"
-    printf "%-22s %14.3f %8s %14.3f %8s\n", "full load (workload)", full_cells, "", full_total, ""
+    printf "%-22s %14.3f %8s %14.3f %8s\n", "full load", full_cells, "", full_total, ""
     printf "%-22s %14.3f %7.1f%% %14.3f %7.1f%%\n", "idle", idle_cells, 100 * idle_cells / full_cells, idle_total, 100 * idle_total / full_total
     printf "%-22s %14.3f %7.1f%% %14.3f %7.1f%%\n\n", "two slices (partial)", partial_cells, 100 * partial_cells / full_cells, partial_total, 100 * partial_total / full_total
+    printf "two slices against the workload window with its own SRAM enables (%.3f mW): %.1f%%\n\n", full_window, 100 * partial_total / full_window
     idle_ratio = 100 * idle_cells / full_cells
     partial_ratio = 100 * partial_total / full_total
     failed = idle_ratio > 15 || idle_asserted > 0 || partial_asserted > 0 || partial_ratio > 35

@@ -127,6 +127,13 @@ foreach macro [dict keys $sram_milliwatts] {
 }
 set total [expr {$cell_total + $sram_total}]
 
+# Full load has every SRAM enabled in every cycle, whatever the window's own enables
+set sram_every_cycle 0.0
+foreach macro [dict keys $sram_milliwatts] {
+  set count [llength [get_cells -hierarchical -filter "ref_name == $macro"]]
+  set sram_every_cycle [expr {$sram_every_cycle + $count * [dict get $sram_milliwatts $macro]}]
+}
+
 # REPORT
 puts ""
 puts "run $run: window $::env(WINDOW) ns, $cycles core cycles, TT 0.7 V 25 C, parasitics $parasitics"
@@ -140,6 +147,7 @@ foreach macro [dict keys $sram_milliwatts] {
 }
 puts [format "%-26s %32s %10.3f" "SRAMs" "" $sram_total]
 puts [format "%-26s %32s %10.3f" "total" "" $total]
+puts [format "%-26s %32s %10.3f" "SRAMs enabled every cycle" "" $sram_every_cycle]
 puts ""
 puts "standard cells by slice (mW): [join [lmap value $slice_milliwatts {format %.3f $value}] { }]"
 puts "SRAM enables asserted in idle slices: $idle_asserted (active slices: $::env(ACTIVE_SLICES))"
@@ -148,6 +156,7 @@ set result [open $::env(RESULT) w]
 puts $result "cells $cell_total"
 puts $result "srams $sram_total"
 puts $result "total $total"
+puts $result "srams_every_cycle $sram_every_cycle"
 puts $result "idle_asserted $idle_asserted"
 close $result
 
