@@ -180,17 +180,21 @@ bumps: $(TOP)/pdn.odb
 check = LEVEL=$(1) BUILD=build/$(1) INPUT=$(2) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(OPENROAD) $(3)
 CASES := build/flow/cases
 
-check-slice: $(SLICE)/placed.odb
-	$(call check,rce_slice,$(SLICE)/placed.odb,scripts/check_floorplan.tcl) >$(SLICE)/logs/check_floorplan.log 2>&1 \
+# CHECK_STAGE names the database: placed in CI, final in make signoff, where utilization counts
+# the repair and clock tree cells
+CHECK_STAGE ?= placed
+
+check-slice: $(SLICE)/$(CHECK_STAGE).odb
+	$(call check,rce_slice,$<,scripts/check_floorplan.tcl) >$(SLICE)/logs/check_floorplan.log 2>&1 \
 	  || { grep check_floorplan $(SLICE)/logs/check_floorplan.log; exit 1; }
 	grep check_floorplan $(SLICE)/logs/check_floorplan.log
-	CHECK_DESIGN=$(SLICE)/placed.odb $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
+	CHECK_DESIGN=$< $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
 
-check-top: $(TOP)/placed.odb
-	$(call check,alterf_rce,$(TOP)/placed.odb,scripts/check_floorplan.tcl) >$(TOP)/logs/check_floorplan.log 2>&1 \
+check-top: $(TOP)/$(CHECK_STAGE).odb
+	$(call check,alterf_rce,$<,scripts/check_floorplan.tcl) >$(TOP)/logs/check_floorplan.log 2>&1 \
 	  || { grep check_floorplan $(TOP)/logs/check_floorplan.log; exit 1; }
 	grep check_floorplan $(TOP)/logs/check_floorplan.log
-	CHECK_DESIGN=$(TOP)/placed.odb $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
+	CHECK_DESIGN=$< $(OPENROAD) scripts/check_vt.tcl 2>&1 | grep check_vt
 
 # The slice through global placement, held to its constraints, macros and supplies in both modes
 flow-slice: $(SLICE)/global.odb
@@ -292,7 +296,7 @@ signoff: route-slice route-top
 	status=0; \
 	signoff run signoff/rce_slice.toml || status=1; \
 	signoff run signoff/alterf_rce.toml || status=1; \
-	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory CHECK_STAGE=final $$step || { echo "signoff: $$step failed"; status=1; }; done; \
 	exit $$status
 
 # CI: sign-off's function checks at both levels, the slice through placement with its checks,
