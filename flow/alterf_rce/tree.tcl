@@ -27,7 +27,60 @@ proc clock_tree_synthesis {args} {
     lassign $entry iterm net
     $iterm connect $net
   }
+  rejoin_cloned_enables
   slice_clock_branches $slice_clocks
+}
+
+# CLONED GATES
+# The builder clones a gate whose registers lie in two places, such as a port gate that also
+# clocks registers in the spine, and each clone keeps the enable net that the ports stage made
+# for the port. A clone nearer the original enable cone than that copy is fed from the original:
+# in top-12 the sequencer's spine clone took its enable from the south strip and back (-287.4 ps).
+proc rejoin_cloned_enables {} {
+  set block [ord::get_db_block]
+  set rejoined 0
+  foreach inst [$block getInsts] {
+    if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$driver eq "NULL" || ![regexp {^(.*)_port_gate[0-9]+$} [[$driver getInst] getName] -> name]} continue
+    set original [$block findInst $name]
+    if {$original eq "NULL"} {
+      error "tree: $name, the original of [[$driver getInst] getName], is gone"
+    }
+    set output "NULL"
+    foreach iterm [$original getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL"} continue
+    lassign [$enable getAvgXY] found x y
+    lassign [$driver getAvgXY] found copy_x copy_y
+    set box [$original getBBox]
+    set original_distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    set copy_distance [expr {abs($copy_x - $x) + abs($copy_y - $y)}]
+    if {$original_distance >= $copy_distance} continue
+    $enable disconnect
+    $enable connect $output
+    # Buffers left without a load go
+    while {[llength [$net getITerms]] == 1} {
+      set buffer [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      set above [[$buffer findITerm A] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $above
+    }
+    puts [format "tree: %s takes its enable from %s, %.1f um away, in place of %.1f um" \
+      [$inst getName] $name [expr {$original_distance / 1000.0}] [expr {$copy_distance / 1000.0}]]
+    incr rejoined
+  }
+  puts "tree: $rejoined cloned gates take their enable from the original cone"
 }
 
 # The net above a net through buffers, up to the first other cell's output
