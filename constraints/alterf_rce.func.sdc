@@ -79,8 +79,9 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 # RESETS
 # Both reset pins are asynchronous and reach only the first stages of the reset
 # synchronizers, in both domains. They are launched at time 0 of core_clk only to give their
-# paths a start; the bound of one core cycle below governs them.
-set_input_delay {*}$core 0 [get_ports {core_rst_n fabric_rst_n}]
+# paths a start; the bound of one core cycle below governs them. The launch has no reference
+# pin, whose clock arrival would count against that bound (-176.4 ps after the top's tree).
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n fabric_rst_n}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # The synchronizers take either edge of a reset at any time, so there is no hold requirement
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
