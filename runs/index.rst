@@ -49,7 +49,12 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-5, rce_slice, "clock tree and repair (slice-10)", +8.4, 0, +4.0, not run, not run, "10,562 with macros; 53%", "Slice ECO, RTL comparison and grid"
    groute-7, rce_slice, "global route and repair (slice-10)", +20.7, 0, +3.8, 0, not run, "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    route-10, rce_slice, "detailed routing of groute-7 (12 threads), stopped at the session's end in round 3", not run, not run, not run, 0, "19,343 after round 0, 3,929 after round 1, 2,838 after round 2", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
-   place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14), stopped at the session's end in global placement's repair", not run, not run, not run, not run, not run, not written, Top routability
+   place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
+   tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
+   cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
+   cts-6, alterf_rce, "clock-tree repair of tree-10 with the reset launch mended, stopped after 1,350 rounds", -135.9, "-24,263.0", not run, not run, not run, not written, Top routability
+   gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
+   ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -98,7 +103,7 @@ Function runs (``signoff run --only``), with the figures that they printed:
    top-rtl-1, alterf_rce, "rtl and equiv checks on the floorplan netlist of the new synthesis", PARTIAL (both passed), "rtl 6 of 6 items, 703 s", RTL freeze
    top-rtl-2, alterf_rce, "rtl and equiv checks on the floorplan netlist of the synthesis at the frozen RTL", PARTIAL (both passed), "rtl 6 of 6 items, 595 s", RTL freeze
    model-3, protocol, make model, no error, "7.4 M and 9.9 M states, with the swap unit's live bit from the valid alone", 
-   power-1, alterf_rce, scripts/power.sh on the placed trial netlists, FAIL, "idle 5.9% (cells), two slices 35.5% (total) against 35%; no parasitics or clock tree", 
+   power-1, alterf_rce, scripts/power.sh on the placed trial netlists, "FAIL, PASS when compared again", "idle 5.9% of full load's cells; two slices 28.0% of full load with every SRAM enabled (96.5 mW), 35.5% of the window with its own enables (76.0 mW); no parasitics or clock tree", "Idle and partial-load power, first estimate"
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
    ci-4, both, .ci/run from a clean clone, passed, "17 min 20 s", 
@@ -114,3 +119,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-14, both, .ci/run from a clean clone, passed, "15 min 48 s at 0c101c2, with the new slice RTL and synthesis, beside the slice's global route and the top's synthesis; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
    ci-15, both, .ci/run from a clean clone, passed, "19 min 52 s at 9a4adcd, with the swap unit's live bit from the valid alone, beside the slice's routing and the top's placement; mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors", Later survivors
    ci-16, both, .ci/run from a clean clone, passed, "17 min 42 s at 2fbd572, with coverage at both levels (slice 117 s, engine 145 s); mutants slice 96.7% and 90%, engine 90% and 90%", RTL freeze
+   ci-17, both, .ci/run from a clean clone, passed, "17 min 32 s at ffb88f6, beside route-11's later rounds and the top's clock-tree repair", 

@@ -112,3 +112,26 @@ Round             route-9 (5.4 um straps)  route-10 (2.7 um straps)
 M3 spacing and shorts after round 0 were about twice route-9's (1,781 against 926 spacing
 markers), where the denser straps' M2 to M5 via stacks take M3 and M4 tracks. The run was
 stopped at the session's end during round 3; the slice is to be routed again from groute-7.
+
+Gate-level runs before the final stage
+--------------------------------------
+
+A first attempt to measure the new grid's IR drop ran sign-off's ``power`` and ``ir`` on
+slice-10's global-route database (``ir-g7``). The workload bench failed on its netlist at cycle
+479 (``sector 19 is d8c036e2...``). Sign-off's ``gatesim`` on the stage databases placed the
+fault between scan and global placement:
+
+========================== =================================================
+Database of slice-10       ``gatesim`` (three tests, four seeds each)
+========================== =================================================
+floorplan, scan            pass (6 of 6 items)
+global, placed, tree       fail (3 of 6, the synthesis netlist's 3 pass)
+========================== =================================================
+
+``equiv`` on the global database named the cause: 598 registers differ and a loop runs through
+``scan_out[0]``. Buffering the ports leaves the old net of ``scan_out[0]``, which still joins the
+chain's last flop to the new port buffer, under the port's own name, and the netlist written
+from the database then merges it with the port. The final stage renames such nets before it
+writes its database (route-7 had found the same), so only databases ahead of it show the loop.
+With the net renamed on a copy of the global-route database, ``equiv`` passed (6 of 6 items).
+Power and IR need extracted wires and wait for the routed slice.

@@ -463,3 +463,85 @@ the time for its enable, moves with its registers.
 
 The swap unit's take from the far slices stays open: the comparison of a slice's request entry
 with the registered copy (``live``) feeds the take and the grant in the same cycle.
+
+
+Top of the frozen RTL (``top-14``)
+-----------------------------------
+
+``top-14`` is the top from synthesis at the frozen RTL, on the slices of ``slice-10`` (views from
+its clock tree), with the mended ports and tree stages. The ports stage moved 2,205 port cells to
+their pins, removed 1,623 buffers, put 11 root cells at the spine centre with 18 enable cells
+beside them, and moved 4 port register gates with 6 copied enable gates. The tree stage balanced
+the gated branches in three passes (189, 9 and 0 over the free registers' median of 899.1 ps,
+382 delay buffers) and put the slices' clk pins at 624.4 ps and the top's registers at 913.6 ps
+against the slice's insertion delay of 284.5 ps.
+
+After the tree and wire repair (the tree stage's database with ``repair_design`` at 100 um), 525
+endpoints missed at SS, worst -176.4 ps, TNS -23.5 ns, where ``top-12`` had 817 and -403.0 ps.
+
+============================== =========== =========== =========== ===================================
+Group (after the tree)         Endpoints   ``top-14``  ``top-12``  Cause
+============================== =========== =========== =========== ===================================
+reset synchronizers, first     4           -176.4      not listed  the SDC's launch of the reset pins
+stage                                                              (below)
+write-out skid read side       6           -174.9      -113.2      ``wr_ready`` at 1,347.5 ps, 240 ps
+                                                                   of wire to the skid's pointers in
+                                                                   the spine, five gates
+swap unit port gate            2           -150.2      -233.9      six gates of abort compare at the
+                                                                   spine centre after
+                                                                   ``pending_mask``, then 300 um of
+                                                                   wire to the gate at the west pins
+read request issue state       47          -146.0      -111.3      ``rd_req_ready`` at 1,347.5 ps,
+                                                                   150 ps of wire and five gates into
+                                                                   the slot history, next ID and
+                                                                   rotation
+cloned port gates              2           -138.6      -325.6      see below
+swap unit grant                7           -115.8      -353.4      the registered request entries,
+                                                                   190 ps of wire from the take
+                                                                   logic, then ten gates
+slice gate enables             7           -87.0       -399.4      the gate's clock at the root
+                                                                   (280 ps), the sequencer's enable
+                                                                   register at 881.5 ps, ICG setup
+                                                                   93 ps
+write port data                154         -59.7       -94.9       the skid's read select (fan-out
+                                                                   551) and 200 ps of wire
+============================== =========== =========== =========== ===================================
+
+The clock costs each of these paths more than its wire. The grant path launches at 945.6 ps
+(late) and captures at 851.9 ps (early, with the common part of the tree credited), 94 ps apart.
+A path from a port launches at the reference register's late arrival (937.5 ps) and captures at
+771.4 ps early with no common part, 166 ps apart. The top's registers must switch with the
+slices' registers (the clk pins at 624.4 ps plus the 284.5 ps of the slice's own tree), which
+sets the tree's depth of about 900 ps.
+
+Two flow faults showed in these paths and are mended.
+
+- The reset pins were launched from the mean clock arrival of the port registers (937.5 ps),
+  which counts in their input delay, and the bound of one core cycle with clock latency ignored
+  does not take it out, so the first stages of the reset synchronizers missed by 176.4 ps. The
+  cts stage's repair spent 1,200 rounds at -152.9 ps on them and was stopped. The pins are now
+  launched at the clock's edge, and the path has +761.0 ps. A second cts run with the new
+  constraint reached -135.9 ps (TNS -24.3 ns) after 1,350 rounds, on the write-out clone's
+  enable, and was stopped as well, since the groups below do not yield to repair.
+- The tree builder clones a port gate for the few registers of its group that lie in the spine
+  (the sequencer's ``placed_*`` registers beside the read request port, the write-out's
+  ``port_slice``), and the clone kept the enable from the copy that the ports stage had made at
+  the port, 270 um away. The tree stage now feeds such a clone from the original enable cone in
+  the spine. On ``top-12``'s tree database without wire repair, the sequencer's clone went from
+  -573.7 to -87.3 ps and its port gate from -395.2 to -122.6 ps. The write-out's clone improved
+  less (-493.3 to -375.8 ps), because its enable starts at the port's own ``port_valid``. In
+  ``top-14`` both clones took the original cone (8.0 and 13.6 um away, in place of 286.1 and
+  266.9 um) and missed by 138.6 ps (the write-out's, from ``wr_ready``) and 124.3 ps after wire
+  repair.
+
+The remaining groups come from the RTL and the clock plan. A ready input and the port's valid
+register at the south edge feed state in the spine within one cycle: the write-out's skid
+pointers and count, and the sequencer's slot history, next ID, rotation and placed request.
+Ungating the port registers did not help (``place-9``, ``place-10``). The planned fix is a small
+queue at each of the two south ports, fed from a register in the spine and returning credits
+through a register at the port, so that no ready input reaches the spine in its own cycle. The
+swap unit's port gate needs its abort compare registered before the enable. The slice gates sit
+at the root, 345 ps of tree ahead of the slices' clk pins, while their enable registers switch
+with the top's registers, so the plan's margin of about 350 ps for the gating check is gone;
+either the gates move towards their slices or their enable registers take an earlier clock.
+These are changes after the RTL freeze, with this record as their reason.

@@ -45,7 +45,7 @@ commit is the one that holds the run's inputs.
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
 | RTL comparison, slice | every register and output proved equal | 9,194 of 9,194 registers and 792 of 792 outputs on the floorplan netlist of the new synthesis (rtl-5); route-9's netlist, of the old synthesis, had 339 registers apart | rtl-5, Slice ECO, RTL comparison and grid | 6147275 |
 | Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
-| Setup, top, after the clock tree | slack >= 0 | -403.0 ps over 817 endpoints before timing repair, -145.9 ps after 1,590 rounds of it (stopped): the slice gates' enables through stale repair buffers (-399.4 ps), the swap unit's take from the far slices (-353.4 ps), the port gates' enables (-325.6 ps) | tree-9, cts-4, Top routability | 01b2e82 |
+| Setup, top, after the clock tree | slack >= 0 | -176.4 ps over 525 endpoints before timing repair (the frozen RTL, top-14; was -403.0 over 817 in top-12): the reset synchronizers through the SDC (since mended), the write-out skid and the read request issue from the south ports' ready inputs (-174.9, -146.0 ps), the swap unit's port gate (-150.2 ps); repair stopped at -135.9 ps after 1,350 rounds | tree-10, cts-6, Top routability | ffb88f6 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
 | Top clock tree | port registers within 45 ps of their mean | free registers at a median of 918.5 ps and every gated branch within 15 ps of it after 412 delay buffers (tree-9); slice clk pins 657.1 ps with 268.9 ps of insertion; port registers 852 to 874 ps with the snoop port registers 76 ps late and a few write-out ones early (tree-7) | tree-7, tree-9, Top routability | 48b4758, 01b2e82 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
@@ -59,8 +59,8 @@ commit is the one that holds the run's inputs.
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins), at a row end 5.2 um from its last M5 strap; the straps are now every 2.7 um, not yet measured; top not run | signoff-r9, Slice ECO, RTL comparison and grid | 725b67b, 0c101c2 |
-| Idle standard-cell power | <= 15% of full load | 5.9% (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1 | 94030e3 |
-| Two slices active | <= 35% of full load | 35.5%, over the limit (same estimate) | power-1 | 94030e3 |
+| Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
+| Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
 Open: the routing of slice-10, its ECO and views from the routed slice, and its sign-off run (hold,
 slew, port buffers, IR and the RTL comparison to be judged again); the top of the frozen RTL with
