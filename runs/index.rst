@@ -55,6 +55,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-6, alterf_rce, "clock-tree repair of tree-10 with the reset launch mended, stopped after 1,350 rounds", -135.9, "-24,263.0", not run, not run, not run, not written, Top routability
    gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
    ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
+   scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
+   check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

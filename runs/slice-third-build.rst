@@ -135,3 +135,7 @@ from the database then merges it with the port. The final stage renames such net
 writes its database (route-7 had found the same), so only databases ahead of it show the loop.
 With the net renamed on a copy of the global-route database, ``equiv`` passed (6 of 6 items).
 Power and IR need extracted wires and wait for the routed slice.
+
+On the same renamed netlist the project's scan shift passed (``scan-1``: four chains of 2,295 to
+2,296 flops, 9,183 scan flops), and the floorplan and threshold checks passed on the global-route
+database (``check-g7``: 53.4% of the core, 1.200:1, SLVT 16.3% of 41,541 cells).

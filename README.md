@@ -54,8 +54,8 @@ commit is the one that holds the run's inputs.
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.99% and 98.56%, engine 98.87% and 98.23% at the frozen RTL | coverage-3, RTL freeze | 9a4adcd |
-| SLVT share | <= 32% of cells | slice 14.3% after the tree, top 12.5% after placement (place-3) | check_vt | c59bdcc |
-| Slice utilization and aspect | 53%, 1.2:1 | 53% after global route (groute-6), 157.14 x 130.95 um; the first outline ended at 56% routed | check_floorplan, groute-6 | 725b67b |
+| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells after global route (groute-7), top 12.5% after placement (place-3) | check_vt, check-g7 | c59bdcc, 2cd7bf8 |
+| Slice utilization and aspect | 53%, 1.2:1 | 53.4% after global route of the frozen RTL (groute-7), 157.194 x 130.950 um (1.200:1); the first outline ended at 56% routed | check_floorplan, check-g7 | 2cd7bf8 |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins), at a row end 5.2 um from its last M5 strap; the straps are now every 2.7 um, not yet measured; top not run | signoff-r9, Slice ECO, RTL comparison and grid | 725b67b, 0c101c2 |
