@@ -3,6 +3,9 @@ SHELL := /usr/bin/env bash
 MAKEFLAGS += --no-builtin-rules
 .SUFFIXES:
 .DELETE_ON_ERROR:
+# Stage databases reached through a pattern rule (a picture, a GDS) are kept: make would delete
+# them as intermediate files, and each one costs hours
+.SECONDARY:
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
