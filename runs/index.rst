@@ -49,12 +49,14 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-5, rce_slice, "clock tree and repair (slice-10)", +8.4, 0, +4.0, not run, not run, "10,562 with macros; 53%", "Slice ECO, RTL comparison and grid"
    groute-7, rce_slice, "global route and repair (slice-10)", +20.7, 0, +3.8, 0, not run, "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    route-10, rce_slice, "detailed routing of groute-7 (12 threads), stopped at the session's end in round 3", not run, not run, not run, 0, "19,343 after round 0, 3,929 after round 1, 2,838 after round 2", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   route-11, rce_slice, "detailed routing of groute-7 (12 threads), 3 h 32 min", "+6.0 (flow, extracted)", 0, "-9.2 (flow, extracted)", 0, "0 after round 7 (19,343, 3,929, 2,838, 222, 108, 31, 1, 0); 0 antenna violations", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
    cts-6, alterf_rce, "clock-tree repair of tree-10 with the reset launch mended, stopped after 1,350 rounds", -135.9, "-24,263.0", not run, not run, not run, not written, Top routability
    gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
    ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
+   ir-r11, rce_slice, "sign-off's power, ir and equiv on route-11 with the port net renamed", "PARTIAL (equiv, power passed; ir's drop items passed, its pending row to go)", "VDD 0.267%, VSS 0.261% (1.87 mV at the remap store); 26.49 mW on test=lines", "Slice ECO, RTL comparison and grid"
    scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
    check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability

@@ -139,3 +139,33 @@ Power and IR need extracted wires and wait for the routed slice.
 On the same renamed netlist the project's scan shift passed (``scan-1``: four chains of 2,295 to
 2,296 flops, 9,183 scan flops), and the floorplan and threshold checks passed on the global-route
 database (``check-g7``: 53.4% of the core, 1.200:1, SLVT 16.3% of 41,541 cells).
+
+Routing of slice-10 (route-11) and the drop of the new grid
+------------------------------------------------------------
+
+route-11 routed groute-7 again at 12 threads and reached no violation after round 7, in
+3 h 32 min (route-9 took 4 h 52 min and 12 rounds). The first three rounds repeated route-10's
+figures exactly; the later rounds, in which the router works alone on the last markers, took
+minutes instead of route-9's half hours. No antenna violation was found.
+
+================= ======================== ========================
+Round             route-9 (5.4 um straps)  route-11 (2.7 um straps)
+================= ======================== ========================
+0                 16,751                   19,343
+1                 2,728                    3,929
+2                 2,107                    2,838
+3                 212                      222
+4                 40                       108
+5                 27                       31
+6                 20                       1
+7                 7                        0
+================= ======================== ========================
+
+Sign-off's power and ir on the routed slice (``ir-r11``, the port net renamed on a copy, no ECO
+yet) put the worst drop at 0.267% on VDD and 0.261% on VSS, 1.87 mV at the remap store, against
+the limit of 0.6%; route-9 had 0.669% at the row end that the denser straps now reach. The row
+for the drop is taken out of the pending list. The flow's extracted timing of route-11 is
++6.0 ps setup and -9.2 ps hold before the final stage.
+
+.. image:: rce_slice-routed-route11.png
+   :alt: route-11: the routed slice with its M5 and M6 straps, the source SRAMs at the west and east edges

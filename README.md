@@ -58,7 +58,7 @@ commit is the one that holds the run's inputs.
 | Slice utilization and aspect | 53%, 1.2:1 | 53.4% after global route of the frozen RTL (groute-7), 157.194 x 130.950 um (1.200:1); the first outline ended at 56% routed | check_floorplan, check-g7 | 2cd7bf8 |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
-| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.669%, over (route-9 without its ECO, ideal supplies on its M6 pins), at a row end 5.2 um from its last M5 strap; the straps are now every 2.7 um, not yet measured; top not run | signoff-r9, Slice ECO, RTL comparison and grid | 725b67b, 0c101c2 |
+| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.267% and VSS 0.261% (1.87 mV at the remap store) on the routed slice of the frozen RTL with M5 straps every 2.7 um (route-11 before its ECO, ideal supplies on its M6 pins; route-9 had 0.669% at 5.4 um); top not run | ir-r11, Slice ECO, RTL comparison and grid | c2143e0 |
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
 | Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
