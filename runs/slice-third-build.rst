@@ -145,8 +145,8 @@ Routing of slice-10 (route-11) and the drop of the new grid
 
 route-11 routed groute-7 again at 12 threads and reached no violation after round 7, in
 3 h 32 min (route-9 took 4 h 52 min and 12 rounds). The first three rounds repeated route-10's
-figures exactly; the later rounds, in which the router works alone on the last markers, took
-minutes instead of route-9's half hours. No antenna violation was found.
+figures exactly and took 32, 56 and 48 minutes; rounds 3 to 6 took 28, 18, 13 and 16 minutes,
+and round 7 cleared the last marker. No antenna violation was found.
 
 ================= ======================== ========================
 Round             route-9 (5.4 um straps)  route-11 (2.7 um straps)
