@@ -146,10 +146,18 @@ every 8 cycles in a slice (``FIGURE line_cycles``, the mean over a page whose li
 two sectors).
 
 **Read port.** A page needs 65 requests (the CTE and 64 beats) and the port takes one a cycle,
-so 65 cycles a page is the bound. A slice writes a staged beat in 4 cycles, so the sequencer
-never sends a request for a slice that received one of the last three requests and leaves the
-slot empty instead. At least four slices must then be loading to fill every slot. The 7 cycles
-between 65 and 72 are the margin for those empty slots and for assignment gaps.
+so 65 cycles a page is the bound. The sequencer sits in the spine, 150 to 200 um from the port,
+so ``rd_req_ready`` is used only at the port. The sequencer issues into a send register in the
+spine while it holds a credit. A queue at the pins (the port register and three spares) takes
+every sent slot and drains with ``rd_req_ready``, and a register beside it returns the credit
+in the next cycle. A credit is reused four cycles after its issue, so four credits keep a
+request a cycle going, and a request reaches the pins two cycles after its issue. A slot is a
+cycle in which the sequencer holds a credit. A slice writes a staged beat in 4 cycles, so the
+sequencer never sends a request for a slice that received one of the last three requests and
+leaves the slot empty instead. Empty slots that follow a request pass through the queue too, so
+the spacing also holds at the pins after the port has stalled. At least four slices must then be
+loading to fill every slot. The 7 cycles between 65 and 72 are the margin for those empty slots
+and for assignment gaps.
 
 **Packed port.** The ring has one 64-bit port. A page of *P* packed words (4*T*) is written by
 the packer and read by the write-out, so it costs 2*P* port cycles. An all-2 KB page costs 512

@@ -58,6 +58,8 @@ module rce_sequencer
   localparam int DRAIN_CYCLES = 512;
   localparam logic [2:0] FIRST_REQUEST_DELAY = 3'd5;
   localparam logic [3:0] ASSIGN_SPACING = 4'd11;
+  localparam logic [2:0] CREDITS = 3'd4;
+  localparam int SPARES = 3;
 
   typedef enum logic [1:0] {
     BUFFER_FREE,
@@ -76,6 +78,13 @@ module rce_sequencer
     route_t                     route;
   } tag_t;
 
+  typedef struct packed {
+    logic                       request;
+    logic                       kind;
+    logic [READ_ADDR_WIDTH-1:0] addr;
+    logic [READ_ID_WIDTH-1:0]   id;
+  } port_entry_t;
+
   function automatic logic [SLICE_ID_WIDTH-1:0] index_of(input logic [SLICES-1:0] onehot);
     logic [SLICE_ID_WIDTH-1:0] index;
     index = '0;
@@ -85,6 +94,10 @@ module rce_sequencer
       end
     end
     return index;
+  endfunction
+
+  function automatic logic [1:0] next_spare(input logic [1:0] index);
+    return (index == 2'(SPARES - 1)) ? 2'd0 : index + 2'd1;
   endfunction
 
   // DRAIN WINDOW
@@ -191,7 +204,7 @@ module rce_sequencer
     end
   end
 
-  // The request counters follow the port register one cycle late; the spacing rule keeps the
+  // The request counters follow the send register one cycle late; the spacing rule keeps the
   // slice out of the next three slots, so no request is built from a stale count.
   always_ff @(posedge clk) begin
     for (int b = 0; b < BUFFERS; b++) begin
@@ -328,8 +341,8 @@ module rce_sequencer
   logic [READ_ID_WIDTH-1:0]   next_id;
 
   // REQUEST ISSUE
-  // A slot is a cycle in which the port register can take a request. A slice placed in one of
-  // the last three slots gets no request, and the slot stays empty if no other slice is ready.
+  // A slot is a cycle with a free credit. A slice placed in one of the last three slots gets no
+  // request, and the slot stays empty if no other slice is ready.
   logic [SLICES-1:0]          slot [3];
   logic [SLICES-1:0]          recent;
   logic [SLICES-1:0]          slice_ready;
@@ -338,8 +351,9 @@ module rce_sequencer
   logic [SLICES-1:0]          request_above;
   logic [BUFFERS-1:0]         request_buffer;
   logic                       candidate;
-  logic                       advance;
-  logic                       place;
+  logic                       slot_open;
+  logic                       issue;
+  logic                       send_now;
   logic                       request_cte;
   logic [5:0]                 request_beat;
   logic [PAGE_WIDTH-1:0]      request_page;
@@ -375,24 +389,37 @@ module rce_sequencer
     end
   end
 
-  // PORT REGISTER
-  // The ready pin only enables this register and the slot history; everything else follows
-  // the placed request one cycle later.
-  logic                       request_valid;
+  // CREDITS
+  // A sent slot takes a credit, and the port returns it in the cycle after the slot leaves the
+  // port register. A credit is reused four cycles after its issue, so four credits keep one
+  // request a cycle going.
+  logic [2:0]                 credits;
+  logic                       credit_return;
 
-  assign advance = !request_valid || rd_req_ready;
-  assign place = candidate && advance;
+  assign slot_open = credits != 3'd0;
+  assign issue = slot_open && candidate;
+
+  // An empty slot goes to the port behind a request, so the spacing still holds at the pins
+  // after the port has stalled. Empty slots with no request in the last three carry nothing and
+  // stay in the spine, which keeps the port queue still when idle.
+  assign send_now = slot_open && (candidate || (recent != '0));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      request_valid <= 1'b0;
+      credits <= CREDITS;
+    end else begin
+      credits <= credits - 3'(send_now) + 3'(credit_return);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       next_id <= '0;
       request_above <= '0;
       for (int k = 0; k < 3; k++) begin
         slot[k] <= '0;
       end
-    end else if (advance) begin
-      request_valid <= candidate;
+    end else if (slot_open) begin
       slot[0] <= candidate ? request_slice : '0;
       slot[1] <= slot[0];
       slot[2] <= slot[1];
@@ -403,41 +430,108 @@ module rce_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (place) begin
-      rd_req_kind <= !request_cte;
-      rd_req_addr <= {request_page, request_cte ? 6'd0 : request_beat};
-      rd_req_id <= next_id;
-    end
-  end
-
-  assign rd_req_valid = request_valid & ~rst;
-
-  // PLACED REQUEST
-  logic                       placed;
+  // SEND REGISTER
+  port_entry_t                sent;
+  logic                       send_valid;
+  logic                       send_request;
+  logic                       send_kind;
+  logic [READ_ADDR_WIDTH-1:0] send_addr;
+  logic [READ_ID_WIDTH-1:0]   send_id;
   logic [BUFFERS-1:0]         placed_buffer;
-  logic [READ_ID_WIDTH-1:0]   placed_id;
   route_t                     placed_route;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      placed <= 1'b0;
+      send_valid <= 1'b0;
+      send_request <= 1'b0;
     end else begin
-      placed <= place;
+      send_valid <= send_now;
+      send_request <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (place) begin
+    if (issue) begin
+      send_kind <= !request_cte;
+      send_addr <= {request_page, request_cte ? 6'd0 : request_beat};
+      send_id <= next_id;
       placed_buffer <= request_buffer;
-      placed_id <= next_id;
       placed_route.buffer <= {index_of(request_slice), |(request_slice & slice_buf)};
       placed_route.cte <= request_cte;
       placed_route.beat <= request_cte ? 6'd0 : request_beat;
     end
   end
 
-  assign placed_now = placed ? placed_buffer : '0;
+  assign sent = {send_request, send_kind, send_addr, send_id};
+  assign placed_now = send_request ? placed_buffer : '0;
+
+  always_ff @(posedge clk) begin
+    if (send_request) begin
+      id_route[send_id] <= placed_route;
+    end
+  end
+
+  // PORT QUEUE
+  // The port register and three spares hold the four slots that the credits allow while
+  // rd_req_ready is low. The ready pin reaches only the registers of this queue, which are
+  // placed at the pins.
+  port_entry_t                spare [SPARES];
+  port_entry_t                port_next;
+  logic [1:0]                 spare_write;
+  logic [1:0]                 spare_read;
+  logic [1:0]                 spare_count;
+  logic                       port_full;
+  logic                       port_pop;
+  logic                       port_load;
+  logic                       port_take;
+  logic                       request_valid;
+
+  // Every sent slot is written to a spare, so the write side does not depend on the ready pin.
+  // The port register takes the oldest spare, or the send register when no spare is held.
+  assign port_next = (spare_count != 2'd0) ? spare[spare_read] : sent;
+  assign port_pop = port_full && (!request_valid || rd_req_ready);
+  assign port_load = !port_full || port_pop;
+  assign port_take = port_load && ((spare_count != 2'd0) || send_valid);
+
+  always_ff @(posedge clk) begin
+    if (send_valid) begin
+      spare[spare_write] <= sent;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_write <= 2'd0;
+      spare_read <= 2'd0;
+      spare_count <= 2'd0;
+      port_full <= 1'b0;
+      request_valid <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      if (send_valid) begin
+        spare_write <= next_spare(spare_write);
+      end
+      if (port_take) begin
+        spare_read <= next_spare(spare_read);
+      end
+      spare_count <= spare_count + 2'(send_valid) - 2'(port_take);
+      if (port_load) begin
+        port_full <= port_take;
+        request_valid <= port_take && port_next.request;
+      end
+      credit_return <= port_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_take) begin
+      rd_req_kind <= port_next.kind;
+      rd_req_addr <= port_next.addr;
+      rd_req_id <= port_next.id;
+    end
+  end
+
+  assign rd_req_valid = request_valid & ~rst;
 
   // An ID becomes outstanding when the port accepts its request, so a return that overtakes
   // the request is dropped as stray.
@@ -469,12 +563,6 @@ module rce_sequencer
       if (accepted) begin
         id_valid[accepted_id] <= 1'b1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (placed) begin
-      id_route[placed_id] <= placed_route;
     end
   end
 
