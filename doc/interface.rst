@@ -176,8 +176,10 @@ Step of the page at cycle *s*                  Result
 ============================================== ===============================================
 in the job queue, or assigned with *s* < *r*   free: either no effect, or aborted as below
 loading (*s* ≥ *r*)                            aborted, outcome 3, no CAS. No request of the
-                                               page is on ``rd_req_`` from *s* + 16, and its
-                                               later returns are taken and dropped.
+                                               page is first offered on ``rd_req_`` from
+                                               *s* + 16 on, not counting cycles in which a
+                                               request is offered and ``rd_req_ready`` is
+                                               low. Its later returns are taken and dropped.
 encoding or writing out                        aborted, outcome 3, no CAS, packing stops
 cut at over 64 sectors before the abort        outcome 2, no CAS
 written, CAS pending, *c* ≥ *s* + 6 if sent    aborted, outcome 3, the CAS is never sent
