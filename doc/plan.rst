@@ -468,10 +468,12 @@ top    return queue           4 beats after the read return port register, per-s
                               spacing, registered ``rd_ret_ready``
 top    write-out arbiter      round-robin grant, 512-bit merge in two register stages in the
                               spine (one for each column's upper and lower slice, then one for
-                              each half of the row, from its end towards the centre), five-entry
-                              skid and write port register, the port's acceptance registered
-                              beside it, six credits (six beats in seven cycles at most, above
-                              the write load), ``wo_done`` in grant order
+                              each half of the row, from its end towards the centre), three-entry
+                              skid and send register in the spine, two-entry port queue (write
+                              port register and one spare) that only ``wr_ready`` drains, the
+                              port's acceptance registered beside it and returning two port
+                              credits and six grant credits (six beats in seven cycles at most,
+                              above the write load), ``wo_done`` in grant order
 top    snoop broadcast        snoop port register, broadcast register with gated page bits
 top    swap unit              per entry ``aborted`` and ``issued`` bits, one pending CAS (payload
                               fetched in the cycle after the take), one outstanding CAS, abort
