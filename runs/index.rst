@@ -50,6 +50,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    groute-7, rce_slice, "global route and repair (slice-10)", +20.7, 0, +3.8, 0, not run, "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    route-10, rce_slice, "detailed routing of groute-7 (12 threads), stopped at the session's end in round 3", not run, not run, not run, 0, "19,343 after round 0, 3,929 after round 1, 2,838 after round 2", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    route-11, rce_slice, "detailed routing of groute-7 (12 threads), 3 h 32 min", "+6.0 (flow, extracted)", 0, "-9.2 (flow, extracted)", 0, "0 after round 7 (19,343, 3,929, 2,838, 222, 108, 31, 1, 0); 0 antenna violations", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   final-5, rce_slice, "ECO on route-11: 266 hold and 2 slew threshold swaps, 15 hold buffers, 527 nets routed again; stopped in routing round 1 to leave the cores to CI", "+6.0 (after the swaps)", 0, "-0.4 (after the swaps, before the buffers)", 0, "3,370 after round 0", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability

@@ -50,3 +50,41 @@ core                                19,869.5
 That is 53.4% of the core, on a die of 157.194 x 130.950 um. The floorplan stage sizes the core
 from the synthesized cell area with the measured growth to routing and the tap share, so this
 outline is the one that 53% gives.
+
+Changes after the freeze
+------------------------
+
+The top's timing after its clock tree (``top-14``, record Top routability, section "Top of the
+frozen RTL") gave the reason for two changes at the south ports. In both, the ready input now
+reaches only registers at the pins, and the spine learns of an acceptance through a register
+there.
+
+- Read request port (sequencer). Requests go from a send register in the spine into a four-slot
+  queue at the pins (the port register and three spares), with four credits. A slot is a cycle
+  with a free credit. An empty slot that follows a request goes through the queue too, so the
+  four-cycle spacing holds at the pins after a stall. A request reaches the pins two cycles after
+  its issue, one more than before.
+- Write port (write-out arbiter). A two-entry queue at the pins (the port register and a spare)
+  is fed from a new send register in the spine, which counts the port entries back through the
+  registered acceptance. The skid shrinks from five entries to three and the grant credits stay
+  at six. The pins behave as before, cycle for cycle (a scratch comparison of the two modules,
+  12 random runs of 20,000 cycles, found no difference).
+
+================================= ======================== ========================
+Figure                            At the freeze            After the two changes
+================================= ======================== ========================
+page rate, mixed workload         67.67                    67.78
+engine line coverage              98.87%                   see ci-18
+engine branch coverage            98.23%                   see ci-18
+engine mutants, all and control   90% and 90%              see ci-18
+top synthesis, cells              53,759                   54,448 (read port alone)
+                                                           and 55,032 (write port
+                                                           alone)
+================================= ======================== ========================
+
+Each change passed the top bench (11 of 11 and 16 of 16 runs), the four-state reset simulation
+and coverage and mutants on its own. The interface now states the abort bound on read requests
+without the cycles in which the L2 holds a request, which the bound had always needed. Neither
+change has been laid out. The ports stage still moves only the registers that drive pins, so the
+queues' spare entries and control registers must be moved with them before the top is placed
+again.

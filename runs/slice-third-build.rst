@@ -169,3 +169,11 @@ for the drop is taken out of the pending list. The flow's extracted timing of ro
 
 .. image:: rce_slice-routed-route11.png
    :alt: route-11: the routed slice with its M5 and M6 straps, the source SRAMs at the west and east edges
+
+The final stage on route-11 (``final-5``) swapped 266 launching cells to a slower flavour for
+hold and 2 drivers to a faster one for slew, which took the extracted hold from -9.2 to -0.4 ps
+with setup unchanged at +6.0 ps, buffered no output port (every port already had its own
+buffer), and added 15 hold buffers. With the nets of their neighbours within 1 um, 527 nets
+lost their wires. Routing them again left 3,370 markers after round 0 and took about 40 minutes
+a round over the whole die, so the stage was stopped in round 1; no final database, GDS or views
+of route-11 exist yet, and the slice's next full sign-off run waits for them.

@@ -537,9 +537,11 @@ Two flow faults showed in these paths and are mended.
 The remaining groups come from the RTL and the clock plan. A ready input and the port's valid
 register at the south edge feed state in the spine within one cycle: the write-out's skid
 pointers and count, and the sequencer's slot history, next ID, rotation and placed request.
-Ungating the port registers did not help (``place-9``, ``place-10``). The planned fix is a small
-queue at each of the two south ports, fed from a register in the spine and returning credits
-through a register at the port, so that no ready input reaches the spine in its own cycle. The
+Ungating the port registers did not help (``place-9``, ``place-10``). Each of the two south ports
+now has a small queue at its pins, fed from a register in the spine and returning credits through
+a register at the port, so that no ready input reaches the spine in its own cycle (record RTL
+freeze, section "Changes after the freeze"); the ports stage has yet to move the queues' spare
+and control registers to the pins, and the top has not been placed with them. The
 swap unit's port gate needs its abort compare registered before the enable. The slice gates sit
 at the root, 345 ps of tree ahead of the slices' clk pins, while their enable registers switch
 with the top's registers, so the plan's margin of about 350 ps for the gating check is gone;

@@ -29,6 +29,9 @@ not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
+Since then the read request port and the write port have queues at their pins, so that their
+ready inputs reach no register in the spine (reason: the top's timing after its tree, top-14).
+These changes have not been laid out yet.
 
 ## Targets and results
 
