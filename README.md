@@ -13,19 +13,16 @@ gating at both levels.
 The design is **not signed off**. This checkout holds the specification, the protocol models, the
 RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
 previous RTL was routed to 0 violations (route-9) and had its second full sign-off run (signoff-r9,
-without its ECO): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two port buffers,
-IR (0.669%) and the RTL comparison stand open in `signoff/pending`. The final stage now repairs hold
-and slew by threshold swaps, which need no routing (on route-9 the estimate went to +3.1 ps), and
-routes again where the router stops on a pin without access. The RTL comparison's misses came from
-synthesis; with the synthesis and RTL changes that followed it proves every register of the new
-netlist. The slice of that RTL, on a grid with M5 straps every 2.7 um against the IR drop
-(slice-10), passed global route at +20.7 ps with hold at +3.8 ps; its first routing (route-10)
-had 2,838 violations after three rounds when it was stopped. The top, built
-from synthesis with the new clock root (top-12), missed by 403 ps after its tree, led by the slice
-gates' enables, which repair buffers that the ports stage had failed to remove took 250 um out of
-their way; the flow now removes them and delays each gate's clock with its registers. The top of
-the frozen RTL (top-14) was started on slice-10's views and stopped in global placement. It has
-not been routed.
+without its ECO): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two port buffers
+and the RTL comparison stand open in `signoff/pending` on that run. The slice of the frozen RTL,
+on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 violations (route-11, 3 h 32 min),
+and its IR drop is now 0.267%, within the 0.6% budget (ir-r11). Its final stage (threshold swaps,
+which took hold from -9.2 to -0.4 ps, and 15 hold buffers) was stopped while routing, so the
+slice has no final database, GDS or sign-off run of this RTL yet. The top of the frozen RTL
+(top-14) was placed at +5.2 ps; after its clock tree it missed by 176.4 ps over 525 endpoints
+(top-12: 403.0 ps over 817). A reset constraint and a cloned gate's enable in the flow are
+mended since, and the RTL now keeps the two south ports' ready inputs at the pins; the swap unit's
+port gate and the slice gates' enables remain open. The top has not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
@@ -65,10 +62,11 @@ commit is the one that holds the run's inputs.
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
 | Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
-Open: the routing of slice-10, its ECO and views from the routed slice, and its sign-off run (hold,
-slew, port buffers, IR and the RTL comparison to be judged again); the top of the frozen RTL with
-the mended ports and tree stages and the swap unit's shorter take (top-14), its repair, routing
-and sign-off; IR and power of the top.
+Open: the slice's final stage on route-11 (its routing after the ECO takes about 40 minutes a
+round), its GDS, views from the final layout and its full sign-off run; the ports stage's move of
+the new port queues' registers to the pins, then the top from synthesis with the changed RTL on
+the routed slice's views, the swap unit's port gate and the slice gates' enables, its repair,
+routing and sign-off; IR and power of the top.
 
 ## Using the repository
 
