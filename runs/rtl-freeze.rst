@@ -73,13 +73,16 @@ there.
 ================================= ======================== ========================
 Figure                            At the freeze            After the two changes
 ================================= ======================== ========================
-page rate, mixed workload         67.67                    67.78
-engine line coverage              98.87%                   see ci-18
-engine branch coverage            98.23%                   see ci-18
-engine mutants, all and control   90% and 90%              see ci-18
-top synthesis, cells              53,759                   54,448 (read port alone)
-                                                           and 55,032 (write port
-                                                           alone)
+page rate, mixed workload         67.67                    67.78, ci-18
+engine line coverage              98.87%                   98.91% (1,730 of 1,749),
+                                                           ci-18
+engine branch coverage            98.23%                   98.32% (704 of 716), ci-18
+engine mutants, all and control   90% and 90%              90% and 90%, the same five
+                                                           survivors, ci-18
+top synthesis, cells and area     53,759, 8,291.5 um2      55,549, 8,441.1 um2 (both;
+                                                           54,448 with the read port
+                                                           alone, 55,032 with the write
+                                                           port alone)
 ================================= ======================== ========================
 
 Each change passed the top bench (11 of 11 and 16 of 16 runs), the four-state reset simulation
