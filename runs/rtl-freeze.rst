@@ -79,7 +79,7 @@ engine line coverage              98.87%                   98.91% (1,730 of 1,74
 engine branch coverage            98.23%                   98.32% (704 of 716), ci-18
 engine mutants, all and control   90% and 90%              90% and 90%, the same five
                                                            survivors, ci-18
-top synthesis, cells and area     53,759, 8,291.5 um2      55,549, 8,441.1 um2 (both;
+top synthesis, cells and area     53,759, 8,291.5 um2      55,549, 8,441.1 um2 (both, top-15;
                                                            54,448 with the read port
                                                            alone, 55,032 with the write
                                                            port alone)
