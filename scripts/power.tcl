@@ -119,20 +119,17 @@ while {[gets $window_log line] >= 0} {
 }
 close $window_log
 
+# Full load has every SRAM enabled in every cycle, whatever the window's own enables
 set counted 0
 set placed 0
-foreach macro [dict keys $sram_milliwatts] {
-  incr counted $sram_count($macro)
-  incr placed [llength [get_cells -hierarchical -filter "ref_name == $macro"]]
-}
-set total [expr {$cell_total + $sram_total}]
-
-# Full load has every SRAM enabled in every cycle, whatever the window's own enables
 set sram_every_cycle 0.0
 foreach macro [dict keys $sram_milliwatts] {
   set count [llength [get_cells -hierarchical -filter "ref_name == $macro"]]
+  incr counted $sram_count($macro)
+  incr placed $count
   set sram_every_cycle [expr {$sram_every_cycle + $count * [dict get $sram_milliwatts $macro]}]
 }
+set total [expr {$cell_total + $sram_total}]
 
 # REPORT
 puts ""
