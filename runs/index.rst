@@ -55,6 +55,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
    cts-6, alterf_rce, "clock-tree repair of tree-10 with the reset launch mended, stopped after 1,350 rounds", -135.9, "-24,263.0", not run, not run, not run, not written, Top routability
+   top-15, alterf_rce, "synthesis to scan with both port queues, on the views of route-11 (SS insertion 265.4 ps); stopped before global placement at the session's end", not run, not run, not run, not run, not run, "55,549 synthesized cells, 8,441.1 um2", RTL freeze
    gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
    ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
    ir-r11, rce_slice, "sign-off's power, ir and equiv on route-11 with the port net renamed", "PARTIAL (equiv, power passed; ir's drop items passed, its pending row to go)", "VDD 0.267%, VSS 0.261% (1.87 mV at the remap store); 26.49 mW on test=lines", "Slice ECO, RTL comparison and grid"
