@@ -59,6 +59,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
    ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
    ir-r11, rce_slice, "sign-off's power, ir and equiv on route-11 with the port net renamed", "PARTIAL (equiv, power passed; ir's drop items passed, its pending row to go)", "VDD 0.267%, VSS 0.261% (1.87 mV at the remap store); 26.49 mW on test=lines", "Slice ECO, RTL comparison and grid"
+   rtl-r11, rce_slice, "sign-off's rtl, slack and electrical on route-11 with the port net renamed (before the ECO)", "PARTIAL (rtl passed, its pending row to go; slack and electrical open)", "setup +0.2 ps, hold -9.2 ps at FF on 38 endpoints; 9 slew pins, worst 334.6 ps; rtl: 5 of 28,802 points on 20,000 random cycles", "Slice ECO, RTL comparison and grid"
    scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
    check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability

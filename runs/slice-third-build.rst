@@ -177,3 +177,11 @@ buffer), and added 15 hold buffers. With the nets of their neighbours within 1 u
 lost their wires. Routing them again left 3,370 markers after round 0 and took about 40 minutes
 a round over the whole die, so the stage was stopped in round 1; no final database, GDS or views
 of route-11 exist yet, and the slice's next full sign-off run waits for them.
+
+Sign-off's rtl, slack and electrical ran on the same renamed copy of route-11 before its ECO
+(``rtl-r11``). The RTL comparison passed (5 of 28,802 compare points rest on 20,000 random
+cycles, the rest are proved), so its row leaves the pending list. Setup is met by 0.2 ps, on a
+register into the output ``sq_buf_abort[0]``. Hold misses by 9.2 ps at FF on 38 endpoints, the
+worst a read-in write data register into a source SRAM, and nine pins of the gather's selects
+exceed the slew limit (334.6 ps at SS). Those are what the final stage's swaps and buffers are
+for; its estimate was -0.4 ps of hold before the buffers.

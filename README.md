@@ -39,11 +39,11 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +14.9 ps at SS in both modes in sign-off on the routed slice (route-9 without its ECO); the previous RTL gave -72.4 ps (signoff-r7) | signoff-r9, Slice sign-off, second full run | 725b67b |
-| Hold, slice | slack >= 0 | -3.8 ps at FF on 11 endpoints in sign-off (route-9 without its ECO); the ECO's threshold swaps took the estimate to +3.1 ps (173 swaps, its routing not finished); shift hold on the inputs met | signoff-r9, final-4, Slice ECO, RTL comparison and grid | 725b67b, e42be49 |
-| Slew, slice | Liberty's limits | 6 pins over 320 ps at SS, worst 326.5 ps, on one net (was 148 pins, 451.5 ps); its driver's swap to SLVT brings it under the limit in the ECO's estimate | signoff-r9, final-4 | 725b67b, e42be49 |
+| Setup, slice | slack >= 0 | +0.2 ps at SS in both modes in sign-off on the routed slice of the frozen RTL before its ECO (route-11; worst a register to the output sq_buf_abort[0]); route-9 had +14.9 ps (signoff-r9) | rtl-r11, signoff-r9 | 9151116, 725b67b |
+| Hold, slice | slack >= 0 | -9.2 ps at FF on 38 endpoints in sign-off on route-11 before its ECO (rtl-r11), whose threshold swaps took the flow's extracted estimate from -9.2 to -0.4 ps ahead of 15 hold buffers (final-5, routing stopped); route-9 had -3.8 ps (signoff-r9) | rtl-r11, final-5, Slice ECO, RTL comparison and grid | 9151116 |
+| Slew, slice | Liberty's limits | 9 pins over 320 ps at SS on route-11 before its ECO, worst 334.6 ps, all on the gather's selects (rtl-r11); the final stage swapped their two drivers to a faster flavour (final-5, routing stopped) | rtl-r11, final-5 | 9151116 |
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
-| RTL comparison, slice | every register and output proved equal | 9,194 of 9,194 registers and 792 of 792 outputs on the floorplan netlist of the new synthesis (rtl-5); route-9's netlist, of the old synthesis, had 339 registers apart | rtl-5, Slice ECO, RTL comparison and grid | 6147275 |
+| RTL comparison, slice | every register and output proved equal | passed on the routed slice of the frozen RTL (rtl-r11, route-11 before its ECO; 5 of 28,802 compare points rest on 20,000 random cycles), and equiv passed against its synthesis (ir-r11); 9,194 of 9,194 registers on the floorplan netlist (rtl-5) | rtl-r11, rtl-5 | 9151116 |
 | Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
 | Setup, top, after the clock tree | slack >= 0 | -176.4 ps over 525 endpoints before timing repair (the frozen RTL, top-14; was -403.0 over 817 in top-12): the reset synchronizers through the SDC (since mended), the write-out skid and the read request issue from the south ports' ready inputs (-174.9, -146.0 ps), the swap unit's port gate (-150.2 ps); repair stopped at -135.9 ps after 1,350 rounds | tree-10, cts-6, Top routability | ffb88f6 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
