@@ -12,13 +12,13 @@ gating at both levels.
 
 The design is **not signed off**. This checkout holds the specification, the protocol models, the
 RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
-previous RTL was routed to 0 violations (route-9) and had its second full sign-off run (signoff-r9,
-without its ECO): setup met, 20 checks passed, and hold (-3.8 ps), six slew pins, two port buffers
-and the RTL comparison stand open in `signoff/pending` on that run. The slice of the frozen RTL,
-on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 violations (route-11, 3 h 32 min),
-and its IR drop is now 0.267%, within the 0.6% budget (ir-r11). Its final stage (threshold swaps,
-which took hold from -9.2 to -0.4 ps, and 15 hold buffers) was stopped while routing, so the
-slice has no final database, GDS or sign-off run of this RTL yet. The top of the frozen RTL
+previous RTL was routed (route-9) and had a full sign-off run without its ECO (signoff-r9, 20
+checks passed). The slice of the frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is
+routed to 0 violations (route-11, 3 h 32 min). Before its ECO it passes the RTL comparison and
+the IR drop (0.267% against 0.6%), meets setup by 0.2 ps, and misses hold by 9.2 ps and the slew
+limit on nine pins, which stand in `signoff/pending` (rtl-r11, ir-r11). Its final stage (threshold
+swaps, which took the hold estimate from -9.2 to -0.4 ps, and 15 hold buffers) was stopped while
+routing, so the slice has no final database, GDS or full sign-off run of this RTL yet. The top of the frozen RTL
 (top-14) was placed at +5.2 ps; after its clock tree it missed by 176.4 ps over 525 endpoints
 (top-12: 403.0 ps over 817). A reset constraint and a cloned gate's enable in the flow are
 mended since, and the RTL now keeps the two south ports' ready inputs at the pins; the swap unit's
