@@ -45,9 +45,9 @@ commit is the one that holds the run's inputs.
 | DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
 | RTL comparison, slice | every register and output proved equal | passed on the routed slice of the frozen RTL (rtl-r11, route-11 before its ECO; 5 of 28,802 compare points rest on 20,000 random cycles), and equiv passed against its synthesis (ir-r11); 9,194 of 9,194 registers on the floorplan netlist (rtl-5) | rtl-r11, rtl-5 | 9151116 |
 | Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
-| Setup, top, after the clock tree | slack >= 0 | -176.4 ps over 525 endpoints before timing repair (the frozen RTL, top-14; was -403.0 over 817 in top-12): the reset synchronizers through the SDC (since mended), the write-out skid and the read request issue from the south ports' ready inputs (-174.9, -146.0 ps), the swap unit's port gate (-150.2 ps); repair stopped at -135.9 ps after 1,350 rounds | tree-10, cts-6, Top routability | ffb88f6 |
+| Setup, top, after the clock tree | slack >= 0 | -176.4 ps over 525 endpoints before timing repair (the frozen RTL, top-14; was -403.0 over 817 in top-12): the reset synchronizers through the SDC (since mended), the write-out skid and the read request issue from the south ports' ready inputs (-174.9, -146.0 ps), the swap unit's port gate (-150.2 ps); repair stopped at -135.9 ps after 1,350 rounds | tree-10, cts-6, Top routability | 3b20727, ffb88f6 |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
-| Top clock tree | port registers within 45 ps of their mean | on the frozen RTL (tree-10): free registers at a median of 899.1 ps and every gated branch within 15 ps of it after 382 delay buffers, slice clk pins at 624.4 ps for 284.5 ps of slice insertion, top registers at 913.6 ps; port registers not measured there (tree-7: 852 to 874 ps, the snoop port registers 76 ps late) | tree-10, tree-7, Top routability | ffb88f6, 48b4758 |
+| Top clock tree | port registers within 45 ps of their mean | on the frozen RTL (tree-10): free registers at a median of 899.1 ps and every gated branch within 15 ps of it after 382 delay buffers, slice clk pins at 624.4 ps for 284.5 ps of slice insertion, top registers at 913.6 ps; port registers not measured there (tree-7: 852 to 874 ps, the snoop port registers 76 ps late) | tree-10, tree-7, Top routability | 3b20727, 48b4758 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
