@@ -128,3 +128,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-16, both, .ci/run from a clean clone, passed, "17 min 42 s at 2fbd572, with coverage at both levels (slice 117 s, engine 145 s); mutants slice 96.7% and 90%, engine 90% and 90%", RTL freeze
    ci-17, both, .ci/run from a clean clone, passed, "17 min 32 s at ffb88f6, beside route-11's later rounds and the top's clock-tree repair", 
    ci-18, both, .ci/run from a clean clone, passed, "13 min 28 s at e1ce9dd, with both port queues; engine coverage 98.91% and 98.32%, mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors; page_cycles 67.78", "RTL freeze"
+   ci-19, both, .ci/run from a clean clone, passed, "15 min 5 s at a1cbc9a, with the pending rows of route-11", 
