@@ -43,10 +43,7 @@ proc rejoin_cloned_enables {} {
     if {![string match clone_* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm ENA]
     set net [$enable getNet]
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
-    }
+    set driver [[root_net $net] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^(.*)_port_gate[0-9]+$} [[$driver getInst] getName] -> name]} continue
     set original [$block findInst $name]
     if {$original eq "NULL"} {
