@@ -25,6 +25,15 @@ proc driver_of {net} {
 # The placer leaves a port's register, and the reset gate of an output valid, wherever their
 # other nets pull them: ts_req_valid's gate stood 170 ps of wire from its pin. They are moved
 # next to their pins, and the buffers that repair had strung towards the old places go.
+# A point inside the core next to a pin
+proc pin_point {bterm} {
+  global core dbu
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  return [list $x $y]
+}
+
 set moves {}
 set stale {}
 set bypass {}
@@ -34,9 +43,7 @@ foreach bterm [$block getBTerms] {
   if {![regexp {^(rd_|wr_|snp_|ts_|ahb_)} $name]} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
-  set pin [$bterm getBBox]
-  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
-  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - 2 * $dbu)}]
+  lassign [pin_point $bterm] x y
 
   if {[$bterm getIoType] eq "OUTPUT"} {
     # Back through the port buffers to the register, or to the gate and its registers
@@ -87,6 +94,53 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# READY REGISTERS
+# The port queues' control registers take their next state from a ready input: the read
+# request queue's port_full, credit_return, accepted, spare_read and spare_count, the write
+# queue's spare_valid and accepted. Left to the placer, they stood in the spine (top-14), and
+# the ready input crossed the lower row to reach them. A register whose D input a ready pin
+# reaches within four gates goes to that pin (rd_req_ready reaches spare_read in four).
+set moved [dict create]
+foreach move $moves {
+  dict set moved [[lindex $move 0] getName] 1
+}
+set ready_registers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match *ready [$bterm getName]]} continue
+  if {[$bterm getNet] eq "NULL"} continue
+  lassign [pin_point $bterm] x y
+  set pending [list [list [$bterm getNet] 0]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[is_register $inst]} {
+        if {[[$iterm getMTerm] getName] eq "D" && ![dict exists $moved [$inst getName]]} {
+          lappend moves [list $inst $x $y]
+          dict set moved [$inst getName] 1
+          incr ready_registers
+        }
+        continue
+      }
+      # A clock gate's enable is the port gates' part, below
+      if {[string match ICG* [[$inst getMaster] getName]]} continue
+      set next [expr {[is_buffer $inst] ? $depth : $depth + 1}]
+      if {$next > 4} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+}
+puts "ports: $ready_registers registers of ready inputs moved to their pins"
 
 # READY LOGIC
 # A ready input that reaches a port register through a gate or two crossed the lower row twice:
@@ -149,6 +203,82 @@ foreach move $moves {
   }
 }
 puts "ports: $ready_gates gates of ready inputs moved with their registers"
+
+# SPARE ENTRIES
+# A port queue's spare entries hold a request or a write that the port register takes next:
+# each spare bit feeds only its port register's input mux, and its D comes from the send
+# register in the spine. Left to the placer, the spares pulled the muxes away from the pins.
+# The cells of a port register's D cone that feed that cone alone (up to four gates back),
+# and the registers whose output feeds only those cells, go beside the port register. The read
+# request queue's oldest spare reaches the port register through four gates.
+proc feeds_only {net members} {
+  foreach iterm [$net getITerms] {
+    # The scan chain is laid again after the tree, so a scan input is no load here
+    if {[[$iterm getMTerm] getName] eq "SI"} continue
+    if {[$iterm isInputSignal] && ![dict exists $members [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+set spare_registers 0
+set spare_cells 0
+foreach move $moves {
+  lassign $move cell x y
+  if {![is_register $cell] || [$cell findITerm D] eq "NULL"} continue
+  set cone [dict create [$cell getName] 1]
+  set entries {}
+  set cone_cells {}
+  set cone_buffers {}
+  set pending [list [list [$cell findITerm D] 4]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry iterm depth
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set source [driver_of $net]
+    if {$source eq "NULL" || [dict exists $cone [$source getName]] || ![feeds_only $net $cone]} continue
+    if {[is_register $source]} {
+      lappend entries $source
+      continue
+    }
+    if {[string match ICG* [[$source getMaster] getName]] || $depth == 0} continue
+    if {[[$source getMaster] getType] ne "CORE"} continue
+    dict set cone [$source getName] 1
+    # A buffer of the wire between the two goes, as buffers do ahead of port registers
+    if {[is_buffer $source] && [llength [$net getITerms]] == 2} {
+      lappend cone_buffers $source
+    } else {
+      lappend cone_cells $source
+    }
+    set next [expr {[is_buffer $source] ? $depth : $depth - 1}]
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [list $input $next]
+      }
+    }
+  }
+  # A cone that no spare feeds stays where the placer put it: its inputs come from the spine,
+  # and at the pin it would draw one wire an input down to the south edge instead of one
+  if {[llength $entries] == 0} continue
+  foreach entry $entries {
+    if {[dict exists $moved [$entry getName]]} continue
+    lappend moves [list $entry $x $y]
+    dict set moved [$entry getName] 1
+    incr spare_registers
+  }
+  foreach source $cone_buffers {
+    lappend stale [$source getName]
+  }
+  foreach source $cone_cells {
+    if {[dict exists $moved [$source getName]]} continue
+    lappend moves [list $source $x $y]
+    dict set moved [$source getName] 1
+    incr spare_cells
+  }
+}
+puts "ports: $spare_registers spare entry registers and $spare_cells cells of their muxes moved beside their port registers"
 
 # PORT GATES
 # A clock gate whose registers are mostly port registers goes to their middle, so that its
@@ -268,10 +398,14 @@ foreach gate $slice_gates {
     }
     if {$source eq "NULL" || $source in $enable_cells} continue
     lappend enable_cells $source
-    if {[is_register $source] || $depth == 1} continue
+    # An inverter counts as no gate: the slice clock enable registers reached their gates
+    # through two (the synthesized OR), stayed in the sequencer's cloud, and missed the gating
+    # check by 87.0 ps after the tree (tree-10)
+    set next [expr {[string match INVx* [[$source getMaster] getName]] ? $depth : $depth - 1}]
+    if {[is_register $source] || $next == 0} continue
     foreach input [$source getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        lappend pending [list $input [expr {$depth - 1}]]
+        lappend pending [list $input $next]
       }
     }
   }
@@ -298,6 +432,10 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     lappend port_buffers [[$iterm getInst] getName]
   }
+}
+# and so do buffers that an earlier part moved
+foreach move $moves {
+  lappend port_buffers [[lindex $move 0] getName]
 }
 set removed {}
 foreach name [lsort -unique $stale] {
