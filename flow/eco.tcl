@@ -210,121 +210,45 @@ foreach inst $locked {
 }
 global_connect
 
-# WIRES OF CHANGED NETS
-# A net whose pins changed, or whose cells moved or changed master, loses its wires and is
-# routed again
+# WIRES
+# A net whose pins changed, or whose cells moved or changed master, counts as changed. With
+# none, the swaps stand on the routed wires. Otherwise every signal wire goes and the router
+# starts again from the global routes: the routed wires kept, it stopped each time in a later
+# round on a pin of an unchanged cell that had no access point (DRT-1231: final-1, final-4, and
+# twice in final-6, each retry another 35 minutes of first round), while the full routing of
+# the slice from its global routes (route-11) ended clean.
 set cells_after [cell_states]
 set pins_after [net_pins]
-set touched [dict create]
-
-proc touch_nets {inst} {
-  upvar touched touched
-  set added 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] 1
-      incr added
-    }
-  }
-  return $added
-}
-
-# A changed cell can take the access points of its neighbours' pins, and the router then stops
-# (DRT-1231) on a net that was not touched, so the nets of cells within 1 um of a changed cell
-# are routed again too
-set margin [expr {round(1.0 * $dbu)}]
-set changed_boxes {}
+set changed 0
 dict for {name state} $cells_after {
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq $state} continue
-  set inst [$block findInst $name]
-  touch_nets $inst
-  set box [$inst getBBox]
-  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
-  set box [$inst getBBox]
-  foreach area $changed_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-    incr neighbours [touch_nets $inst]
-    break
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    incr changed
   }
 }
-puts "eco: $neighbours nets of neighbouring cells added"
-
+set nets 0
 dict for {name names} $pins_after {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
-    set net [[ord::get_db_block] findNet $name]
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set touched $name 1
-    }
+    incr nets
   }
 }
-if {[dict size $touched] == 0} {
-  puts "eco: no net changed"
+if {$changed == 0 && $nets == 0} {
+  puts "eco: no cell or net changed"
   global_route -end_incremental
   fill_rows
   return
 }
 set destroyed 0
-foreach name [dict keys $touched] {
-  set wire [[[ord::get_db_block] findNet $name] getWire]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "eco: [dict size $touched] nets changed, $destroyed wires removed"
+puts "eco: $changed cells and $nets nets changed, $destroyed wires removed"
 global_route -end_incremental
 
 # ROUTING
-# The router can stop in a later round (DRT-1231) on a pin of a net that it ripped up near a
-# violation and that had no access point in this run: final-4 stopped so after 1 h on two
-# scan inputs that no edit had touched. Such nets lose their wires too, and routing starts again.
-proc eco_detail_route {} {
-  route_detail eco
-}
-
-# Removes the wires of the nets whose pins a router log names in DRT-1231; returns their count
-proc free_unreached_nets {log} {
-  set block [ord::get_db_block]
-  set source [open $log]
-  set text [read $source]
-  close $source
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    lappend pins $pin
-  }
-  set freed 0
-  foreach pin [lsort -unique $pins] {
-    set index [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$index - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: instance of pin $pin not found"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$index + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr freed
-    }
-  }
-  return $freed
-}
-
-for {set attempt 0} {1} {incr attempt} {
-  set log $build/eco_route_$attempt.log
-  if {![catch {tee -file $log eco_detail_route} message]} break
-  if {$message ne "DRT-1231" || $attempt == 3} {
-    error "eco: detailed routing failed ($message), see $log"
-  }
-  set freed [free_unreached_nets $log]
-  if {$freed == 0} {
-    error "eco: DRT-1231 with no wire left to remove, see $log"
-  }
-  puts "eco: routing again after DRT-1231, $freed more wires removed"
-}
+route_detail eco
 finish_routing eco
