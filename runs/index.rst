@@ -51,17 +51,18 @@ estimated from placement. A figure that the run did not produce is marked "not r
    route-10, rce_slice, "detailed routing of groute-7 (12 threads), stopped at the session's end in round 3", not run, not run, not run, 0, "19,343 after round 0, 3,929 after round 1, 2,838 after round 2", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    route-11, rce_slice, "detailed routing of groute-7 (12 threads), 3 h 32 min", "+6.0 (flow, extracted)", 0, "-9.2 (flow, extracted)", 0, "0 after round 7 (19,343, 3,929, 2,838, 222, 108, 31, 1, 0); 0 antenna violations", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
    final-5, rce_slice, "ECO on route-11: 266 hold and 2 slew threshold swaps, 15 hold buffers, 527 nets routed again; stopped in routing round 1 to leave the cores to CI", "+6.0 (after the swaps)", 0, "-0.4 (after the swaps, before the buffers)", 0, "3,370 after round 0", "10,602 with macros; 53%", "Slice ECO, RTL comparison and grid"
+   final-6, rce_slice, "final stage on route-11 again: the same swaps and 15 hold buffers, ECO routing with the routed wires kept; DRT-1231 in round 2 twice (3,370, 909 and 4,341, 1,813 markers), stopped in the third attempt", "+6.0 (after the swaps)", 0, "-0.4 (after the swaps, before the buffers)", 0, "DRT-1231 in round 2, twice", not written, "Slice ECO, RTL comparison and grid"
+   swaps-1, rce_slice, "route-11 with the final stage's swaps alone (266 hold, 2 slew), refilled and extracted by a diagnostic script, 3 min", "+6.0 (flow, extracted)", 0, "-0.4 (flow, extracted)", 0, "route-11's wires", "6,658 cells (sign-off)", "Slice ECO, RTL comparison and grid"
+   signoff-s1, rce_slice, "full sign-off run on swaps-1 with --record", +0.9, 0, "-3.4 (SS, 53 endpoints, inputs); -0.4 (FF, 2)", 0, "0 (drc passed)", "6,658 cells; die 20,584.6", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
    cts-6, alterf_rce, "clock-tree repair of tree-10 with the reset launch mended, stopped after 1,350 rounds", -135.9, "-24,263.0", not run, not run, not run, not written, Top routability
-   top-15, alterf_rce, "synthesis to scan with both port queues, on the views of route-11 (SS insertion 265.4 ps); stopped before global placement at the session's end", not run, not run, not run, not run, not run, "55,549 synthesized cells, 8,441.1 um2", RTL freeze
-   gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
-   ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
-   ir-r11, rce_slice, "sign-off's power, ir and equiv on route-11 with the port net renamed", "PARTIAL (equiv, power passed; ir's drop items passed, its pending row to go)", "VDD 0.267%, VSS 0.261% (1.87 mV at the remap store); 26.49 mW on test=lines", "Slice ECO, RTL comparison and grid"
-   rtl-r11, rce_slice, "sign-off's rtl, slack and electrical on route-11 with the port net renamed (before the ECO)", "PARTIAL (rtl passed, its pending row to go; slack and electrical open)", "setup +0.2 ps, hold -9.2 ps at FF on 38 endpoints; 9 slew pins, worst 334.6 ps; rtl: 5 of 28,802 points on 20,000 random cycles", "Slice ECO, RTL comparison and grid"
-   scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
-   check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
+   top-15, alterf_rce, "synthesis to scan with both port queues, on the views of route-11 (SS insertion 265.4 ps); placed and treed in place-15 and tree-11", not run, not run, not run, not run, not run, "55,549 synthesized cells, 8,441.1 um2", RTL freeze
+   place-14, alterf_rce, "detailed placement of top-15 with the ready registers, the slice gates' enable registers and the queues' spare entries moved (5,230 port cells)", -335.1, "-52,350.3 (1,140 endpoints)", not run, not run, not run, "not kept", Top routability
+   place-15, alterf_rce, "as place-14 without the spare entries (2,249 port cells)", +0.3, 0, not run, not run, not run, "180,069 with slices; 65%", Top routability
+   tree-11, alterf_rce, "clock tree of place-15", "-321.0 after wire repair", "-69,541.6 (924 endpoints)", "-206.2 before repair", not run, not run, "builder 245 delay buffers, 442 on gated branches; free registers 1,011.5 ps; registers 1,026.7 ps median, 1,055.6 ps 90th percentile; slice pins 768.1 ps, top registers 1,030.9 ps", Top routability
+   tree-12, alterf_rce, "clock tree of place-15 with the builder's insertion delay off (trial)", "-161.0 after wire repair", "-18,126.4 (260 endpoints)", "-267.7 before repair", not run, not run, "free registers 650.6 ps, no gated branch early; registers 795.6 ps median, 937.2 ps 90th percentile; slice pins 537.4 ps, top registers 809.9 ps", Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -111,6 +112,12 @@ Function runs (``signoff run --only``), with the figures that they printed:
    top-rtl-2, alterf_rce, "rtl and equiv checks on the floorplan netlist of the synthesis at the frozen RTL", PARTIAL (both passed), "rtl 6 of 6 items, 595 s", RTL freeze
    model-3, protocol, make model, no error, "7.4 M and 9.9 M states, with the swap unit's live bit from the valid alone", 
    power-1, alterf_rce, scripts/power.sh on the placed trial netlists, "FAIL, PASS when compared again", "idle 5.9% of full load's cells; two slices 28.0% of full load with every SRAM enabled (96.5 mW), 35.5% of the window with its own enables (76.0 mW); no parasitics or clock tree", "Idle and partial-load power, first estimate"
+   gatesim-1, rce_slice, "sign-off's gatesim on slice-10's stage databases", "PARTIAL (floorplan and scan passed; global, placed and tree failed)", "a loop through scan_out[0] in the netlist written before the final stage", "Slice ECO, RTL comparison and grid"
+   ir-g7, rce_slice, "sign-off's power, ir and equiv on groute-7 with the port net renamed", "PARTIAL (equiv passed)", "power and ir did not run: no routed net to extract", "Slice ECO, RTL comparison and grid"
+   ir-r11, rce_slice, "sign-off's power, ir and equiv on route-11 with the port net renamed", "PARTIAL (equiv, power passed; ir's drop items passed, its pending row to go)", "VDD 0.267%, VSS 0.261% (1.87 mV at the remap store); 26.49 mW on test=lines", "Slice ECO, RTL comparison and grid"
+   rtl-r11, rce_slice, "sign-off's rtl, slack and electrical on route-11 with the port net renamed (before the ECO)", "PARTIAL (rtl passed, its pending row to go; slack and electrical open)", "setup +0.2 ps, hold -9.2 ps at FF on 38 endpoints; 9 slew pins, worst 334.6 ps; rtl: 5 of 28,802 points on 20,000 random cycles", "Slice ECO, RTL comparison and grid"
+   scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
+   check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
    ci-4, both, .ci/run from a clean clone, passed, "17 min 20 s", 
@@ -129,3 +136,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-17, both, .ci/run from a clean clone, passed, "17 min 32 s at ffb88f6, beside route-11's later rounds and the top's clock-tree repair", 
    ci-18, both, .ci/run from a clean clone, passed, "13 min 28 s at e1ce9dd, with both port queues; engine coverage 98.91% and 98.32%, mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors; page_cycles 67.78", "RTL freeze"
    ci-19, both, .ci/run from a clean clone, passed, "15 min 5 s at a1cbc9a, with the pending rows of route-11", 
+   ci-20, both, .ci/run from a clean clone, passed, "14 min 18 s at the tree of e90d01a, with the ports and final stage changes, beside the slice's sign-off run", 

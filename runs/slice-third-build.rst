@@ -185,3 +185,38 @@ register into the output ``sq_buf_abort[0]``. Hold misses by 9.2 ps at FF on 38 
 worst a read-in write data register into a source SRAM, and nine pins of the gather's selects
 exceed the slew limit (334.6 ps at SS). Those are what the final stage's swaps and buffers are
 for; its estimate was -0.4 ps of hold before the buffers.
+
+Final stage of route-11 and its swaps alone (``final-6``, ``swaps-1``, ``signoff-s1``)
+---------------------------------------------------------------------------------------
+
+``final-6`` ran the final stage on route-11 again at 12 threads, with the same 266 hold swaps,
+2 slew swaps and 15 hold buffers as ``final-5``. Its ECO routing, with the routed wires kept and
+the 527 changed and neighbouring nets routed again, left 3,370 markers after round 0 and 909
+after round 1, and stopped in round 2 on a pin that no edit had touched (DRT-1231, the scan
+enable pin of a tracker register). The stage removed that net's wires and routed again: 4,341
+and 1,813 markers, then DRT-1231 again in round 2 on a remap gather register's scan input. Each
+retry cost another first round of 35 minutes over the whole die, so the third attempt was
+stopped. The final stage now removes every signal wire after an ECO that changes a cell or a
+net, and the router starts from the global routes, as route-11 did (3 h 32 min, clean); with
+no changed cell or net, the swaps stand on the routed wires. A harness that stubs the router
+ran the new stage on route-11 to the router (266 hold swaps, 2 slew swaps, 15 cells and 32
+nets changed, 41,997 wires removed); the stage itself has not yet run end to end.
+
+A threshold swap keeps the cell's footprint and pins, so route-11 with the final stage's swaps
+alone needs no routing. ``swaps-1`` is that database: the stage's swap part by a diagnostic
+script (the stage's own code up to its buffers), fill placed again, the port net renamed, and
+extraction; it took three minutes, and the flow's figures were +6.0 ps setup and -0.4 ps hold.
+Its views, GDS and a full sign-off run with ``--record`` (``signoff-s1``) were made from it.
+
+``signoff-s1`` ended OPEN: 26 checks passed, among them drc, lvs, rtl (5 of 28,802 compare
+points on 20,000 random cycles), equiv, gatesim, ir, power, macros, crossings, coverage and
+mutants; slack and electrical are open, and frozen, antenna, rebuilt, levels, faults and record
+do not apply to this run. Setup is met in both modes at every corner (+0.9 ps). Hold misses by
+3.4 ps at SS on 53 endpoints (44.5 ps in all), inputs timed against the reference register's
+clock, worst ``sq_cpl_grant`` (route-11 before the swaps: 24 endpoints, -2.7 ps); by 1.5 ps at
+TT on one; and by 0.4 ps at FF on two, read-in write data registers into a source SRAM (before
+the swaps: 38 endpoints, -9.2 ps). Five pins of the gather's select nets stay over the 320 ps
+slew limit at SS (326.0 ps) and six at FF (330.6 ps); the stage's second slew pass found one
+driver over the limit and swapped none. The run's figures are the recorded sign-off figures.
+Those misses are for the final stage's 15 hold buffers and a larger driver or a split select
+net, which need the slice routed again; the pending rows carry these figures.

@@ -547,3 +547,95 @@ at the root, 345 ps of tree ahead of the slices' clk pins, while their enable re
 with the top's registers, so the plan's margin of about 350 ps for the gating check is gone;
 either the gates move towards their slices or their enable registers take an earlier clock.
 These are changes after the RTL freeze, with this record as their reason.
+
+Top with both port queues (``top-15``)
+--------------------------------------
+
+``top-15`` is the top from synthesis with both port queues (record RTL freeze, section "Changes
+after the freeze"), on the views of the routed slice ``route-11`` before its ECO (SS insertion
+delay 265.4 ps against 284.5 ps from its clock tree). Global placement and its repair took
+about two hours at four threads, as in ``top-14``.
+
+The ports stage has two new parts. A register whose D input a ready pin reaches within four gates
+goes to that pin: 19 on this netlist, among them the read request queue's ``port_full``,
+``credit_return``, ``accepted``, ``spare_read`` and ``spare_count``, and the write queue's
+``spare_valid`` and ``accepted``. The slice gates' enable walk now passes inverters without
+counting them, so the sequencer's ``slice_clock_enable`` registers, two inverters from their
+gates, go beside the gates (34 enable cells in place of 18). A third part moved the queues' spare
+entries beside their port registers, with the cells of each port register's D cone that fed it
+alone: 863 registers (the write queue's 548 spare bits, the read queue's 151, the swap unit's
+164 pending request bits) and 2,113 cells, 5,230 port cells in all. The south strip already
+holds the read request, read return and write ports' registers, and legalization scattered the
+cells up to 100 um: placement ended at -335.1 ps, TNS -52.4 ns over 1,140 endpoints
+(``place-14``; a mux NAND2 drove 27 fF at 512 ps of slew). That part was taken out, and the
+same global placement legalized to +0.3 ps with no negative slack (``place-15``, 2,249 port
+cells, 180,069 um2 with slices, 65%).
+
+The tree stage on ``place-15`` (``tree-11``) found the free registers' median at 1,011.5 ps,
+112 ps later than in ``top-14``: the tree builder put 245 delay buffers into its trees (193 in
+``top-14``), the gated branches took 442 more in two passes, and the slices' branches 64, so
+the slices' clk pins switch at 768.1 ps and the top's registers at 1,030.9 ps. After the tree
+and wire repair, 924 endpoints miss at SS, worst -321.0 ps, TNS -69.5 ns; the cts stage was
+stopped before its repair, since the groups below do not yield to it.
+
+============================== =========== =========== ========================================
+Group (after the tree)         Endpoints   ``top-15``  Cause
+============================== =========== =========== ========================================
+write port register gates      3           -321.0      ``spare_valid`` at the ``wr_ready`` pin
+                                                       is clocked at 1,144.2 ps; 457 ps of wire
+                                                       and buffers to a NAND2 by the gates at
+                                                       the strip's middle, 220 ps more to a
+                                                       copied enable gate; the gates' clock at
+                                                       762.5 ps
+write port data and address    540         -210.7      the same select, launched at 1,144.2 ps,
+                                                       across the strip to 548 muxes whose port
+                                                       registers are clocked at 903.0 ps
+swap unit port gate            2           -173.2      ``pending_mask`` at 1,022.9 ps, eight
+                                                       gates of abort compare, then 265 ps of
+                                                       wire to the gate at the west pins
+slice gate enables             8           -112.5      enable registers beside the gates (path
+                                                       200 ps, was 310 ps), but clocked at
+                                                       1,013.3 ps against the gate's 273.0 ps
+sequencer gates and queues     153         -127.8      tag queue, ID valid bits and gate
+                                                       enables, the same tree depth
+============================== =========== =========== ========================================
+
+The enable registers' move worked: the slice gates' enable path fell from 310 to 200 ps after
+the clock. What is left is the tree. Every group above launches from a register that the tree
+clocks 740 to 870 ps after the root, where the gates sit, so a gate's enable has what is left
+of the cycle after that. The write port's gates and ``spare_valid`` show it most: the register
+that selects the port queue is clocked 382 ps after the gates that it enables and 241 ps after
+the port registers beside it.
+The builder's own delay buffers set that depth. It takes the 231 clock gates for macros and
+delays the registers' tree to their estimated insertion delay; the tree stage then balances the
+gated branches itself. A trial on the same placement with the builder's insertion delay off
+(``tree-12``, ``-no_insertion_delay``) put the free registers' median at 650.6 ps, left no gated
+branch more than 15 ps ahead of it, so the stage added no delay buffer there, and needed 16
+delay buffers to balance the slices' clk pins at 537.4 ps and one at the root to bring the
+top's registers to 809.9 ps. After the tree and wire repair, 260 endpoints missed, worst
+-161.0 ps, TNS -18.1 ns (``tree-11``: 924, -321.0 ps, -69.5 ns), and every slice gate's enable
+met; five clock gate enables still missed, the swap unit's port gate and its clone (-161.0 and
+-94.0 ps) and the write port's first two gates (-95.8 and -30.4 ps).
+
+=============================== =========== =========== =======================================
+Group (``tree-12``)             Endpoints   Worst (ps)  Register
+=============================== =========== =========== =======================================
+swap unit port gate, clone      1           -161.0      as in ``tree-11``
+write-out in-flight count       3           -145.4      ``in_flight``
+read request queue control      6           -138.7      ``spare_count``, ``request_valid``,
+                                                        ``port_full``, ``spare_read`` at the
+                                                        ``rd_req_ready`` pin
+sequencer ID valid bits         128         -121.7      ``id_valid``
+write-out order                 7           -121.2      ``above``
+sequencer tag queue             48          -119.9      ``tag_queue``
+swap unit grant                 7           -97.6       ``slice_grant``
+=============================== =========== =========== =======================================
+
+The price is spread: the gated branches that the builder had made late stay late, and the
+balance delays only early ones. The registers of both clocks stood at 795.6 ps at their median and
+937.2 ps at the 90th percentile (1,026.7 and 1,055.6 ps in ``tree-11``), and hold before repair
+went from -206.2 to -267.7 ps. The top's tree stage now builds with the insertion delay off;
+the late gated branches, the write port's gates with 548 registers along the strip among them,
+are the next part of the tree to shorten. The read request queue's control
+registers at the ``rd_req_ready`` pin and the ID valid bits that ``accepted`` sets from there
+are the largest group left after the tree; their paths were not read in this trial.
