@@ -20,9 +20,16 @@ proc clock_tree_synthesis {args} {
     lappend slice_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
-  # With insertion delay off, the builder left the gated branches unbalanced: the registers
-  # spread from 694 to 937 ps (10th to 90th percentile, tree-2), and 838 to 922 ps with it on
-  stock_clock_tree_synthesis {*}$args
+  # The builder takes the clock gates for macros and delays the registers' tree to their
+  # estimated insertion delay: 245 delay buffers put the free registers' median at 1,011.5 ps
+  # (tree-11). The gated branches are balanced below (balance_gated_branches), so the
+  # builder's insertion delay is off: the median fell to 650.6 ps, no gated branch was left
+  # ahead of it, and the worst slack after the tree went from -321.0 to -161.0 ps (tree-12).
+  # Gated branches later than the free registers stay late: the registers' 90th percentile
+  # stood 142 ps after their median (29 ps in tree-11), and hold before repair went from
+  # -206.2 to -267.7 ps. Before that balance existed, the same option had left the registers
+  # spread from 694 to 937 ps (tree-2).
+  stock_clock_tree_synthesis {*}$args -no_insertion_delay
   foreach entry $slice_clocks {
     lassign $entry iterm net
     $iterm connect $net
