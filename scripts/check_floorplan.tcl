@@ -233,15 +233,24 @@ proc check_layers {signal_top} {
   if {[$block getMaxRoutingLayer] != $top} {
     fail "signal routing ends on level [$block getMaxRoutingLayer], expected $signal_top"
   }
+  # A wire is read path by path: each path starts on a layer and each of its shapes, wire or
+  # via, names the layer that it ends on
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} continue
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top} {
-        fail "net [$net getName] is routed above $signal_top"
-        break
+    set highest 0
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      set highest [expr {max($highest, [[$path cget -layer] getRoutingLevel])}]
+      while {[$paths getNextShape $shape]} {
+        set highest [expr {max($highest, [[$shape cget -layer] getRoutingLevel])}]
       }
+    }
+    if {$highest > $top} {
+      fail "net [$net getName] is routed above $signal_top"
     }
   }
 }
