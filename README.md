@@ -12,23 +12,24 @@ gating at both levels.
 
 The design is **not signed off**. This checkout holds the specification, the protocol models, the
 RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
-previous RTL was routed (route-9) and had a full sign-off run without its ECO (signoff-r9, 20
-checks passed). The slice of the frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is
-routed to 0 violations (route-11, 3 h 32 min). Before its ECO it passes the RTL comparison and
-the IR drop (0.267% against 0.6%), meets setup by 0.2 ps, and misses hold by 9.2 ps and the slew
-limit on nine pins, which stand in `signoff/pending` (rtl-r11, ir-r11). Its final stage (threshold
-swaps, which took the hold estimate from -9.2 to -0.4 ps, and 15 hold buffers) was stopped while
-routing, so the slice has no final database, GDS or full sign-off run of this RTL yet. The top of the frozen RTL
-(top-14) was placed at +5.2 ps; after its clock tree it missed by 176.4 ps over 525 endpoints
-(top-12: 403.0 ps over 817). A reset constraint and a cloned gate's enable in the flow are
-mended since, and the RTL now keeps the two south ports' ready inputs at the pins; the swap unit's
-port gate and the slice gates' enables remain open. The top has not been routed.
+frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 violations
+(route-11, 3 h 32 min). With its final stage's threshold swaps alone (swaps-1: 266 for hold, 2
+for slew, no new routing) it has a GDS, views and a full sign-off run (signoff-s1): 26 checks
+pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and power; setup is met
+(+0.9 ps), and hold (-3.4 ps at SS on 53 input endpoints, -0.4 ps at FF on 2) and the slew limit
+(five gather select pins at SS, 326.0 ps) stand in `signoff/pending`. The final stage's 15 hold
+buffers need the slice routed again: its ECO routing with the routed wires kept stopped twice on
+DRT-1231 (final-6), so the stage now routes from the global routes after such an ECO, which has
+not yet run. The top with both port queues (top-15) was placed at +0.3 ps; after its clock tree
+it missed by 321.0 ps over 924 endpoints, and a trial with the tree builder's insertion delay
+off (tree-12, now the top's tree stage) by 161.0 ps over 260, with every slice gate's enable
+met. The top has not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
 Since then the read request port and the write port have queues at their pins, so that their
 ready inputs reach no register in the spine (reason: the top's timing after its tree, top-14).
-These changes have not been laid out yet.
+They are placed in top-15 and not yet routed.
 
 ## Targets and results
 
@@ -39,34 +40,34 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +0.2 ps at SS in both modes in sign-off on the routed slice of the frozen RTL before its ECO (route-11; worst a register to the output sq_buf_abort[0]); route-9 had +14.9 ps (signoff-r9) | rtl-r11, signoff-r9 | 9151116, 725b67b |
-| Hold, slice | slack >= 0 | -9.2 ps at FF on 38 endpoints in sign-off on route-11 before its ECO (rtl-r11), whose threshold swaps took the flow's extracted estimate from -9.2 to -0.4 ps ahead of 15 hold buffers (final-5, routing stopped); route-9 had -3.8 ps (signoff-r9) | rtl-r11, final-5, Slice ECO, RTL comparison and grid | 9151116 |
-| Slew, slice | Liberty's limits | 9 pins over 320 ps at SS on route-11 before its ECO, worst 334.6 ps, all on the gather's selects (rtl-r11); the final stage swapped their two drivers to a faster flavour (final-5, routing stopped) | rtl-r11, final-5 | 9151116 |
-| DRC and LVS, slice | no class of error beyond a stock block's | passed (42 of 208 windows), LVS passed (route-7) | signoff-r7 | ad8db9b |
-| RTL comparison, slice | every register and output proved equal | passed on the routed slice of the frozen RTL (rtl-r11, route-11 before its ECO; 5 of 28,802 compare points rest on 20,000 random cycles), and equiv passed against its synthesis (ir-r11); 9,194 of 9,194 registers on the floorplan netlist (rtl-5) | rtl-r11, rtl-5 | 9151116 |
-| Setup, top, after placement | slack >= 0 | -2.4 ps, TNS -2.4 ps (on the new slice, its views from its clock tree) | place-8, Top routability | 6d0864d |
-| Setup, top, after the clock tree | slack >= 0 | -176.4 ps over 525 endpoints before timing repair (the frozen RTL, top-14; was -403.0 over 817 in top-12): the reset synchronizers through the SDC (since mended), the write-out skid and the read request issue from the south ports' ready inputs (-174.9, -146.0 ps), the swap unit's port gate (-150.2 ps); repair stopped at -135.9 ps after 1,350 rounds | tree-10, cts-6, Top routability | 3b20727, ffb88f6 |
+| Setup, slice | slack >= 0 | +0.9 ps in both modes at every corner in sign-off on the slice of the frozen RTL with its final stage's threshold swaps (swaps-1, route-11's wires); route-11 before the swaps had +0.2 ps (rtl-r11) | signoff-s1, rtl-r11 | 35cc2b7, 9151116 |
+| Hold, slice | slack >= 0 | -3.4 ps at SS on 53 endpoints (inputs against the reference register's clock, worst sq_cpl_grant), -1.5 ps at TT on 1, -0.4 ps at FF on 2 on swaps-1 (signoff-s1); before the swaps -9.2 ps at FF on 38 (rtl-r11). The final stage's 15 hold buffers are not yet routed (final-6) | signoff-s1, final-6, Slice ECO, RTL comparison and grid | 35cc2b7 |
+| Slew, slice | Liberty's limits | 5 pins over 320 ps at SS (worst 326.0 ps), 6 at FF (330.6 ps), all on the gather's select nets, on swaps-1 (signoff-s1); 9 pins, worst 334.6 ps, before the swaps (rtl-r11) | signoff-s1, rtl-r11 | 35cc2b7 |
+| DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on swaps-1 (signoff-s1) | signoff-s1 | 35cc2b7 |
+| RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
+| Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
+| Setup, top, after the clock tree | slack >= 0 | -161.0 ps over 260 endpoints after wire repair with the builder's insertion delay off (tree-12; worst the swap unit's cloned port gate, every slice gate enable met); -321.0 ps over 924 with it on (tree-11); repair not run on either | tree-12, tree-11, Top routability | 8a0e5ba, 9561edf |
 | Hold, top | slack >= 0 | -254.2 ps after the tree, 5,593 misses (the gated branches spread over 243 ps); setup -200.6 ps after repair | cts-2, Top routability | b7451d4 |
-| Top clock tree | port registers within 45 ps of their mean | on the frozen RTL (tree-10): free registers at a median of 899.1 ps and every gated branch within 15 ps of it after 382 delay buffers, slice clk pins at 624.4 ps for 284.5 ps of slice insertion, top registers at 913.6 ps; port registers not measured there (tree-7: 852 to 874 ps, the snoop port registers 76 ps late) | tree-10, tree-7, Top routability | 3b20727, 48b4758 |
+| Top clock tree | port registers within 45 ps of their mean | tree-12: registers at 795.6 ps (median) and 937.2 ps (90th percentile), slice clk pins 537.4 ps for 265.4 ps of slice insertion, top registers 809.9 ps; tree-11: 1,026.7 and 1,055.6 ps, slice clk pins 768.1 ps; port registers not measured | tree-12, tree-11, Top routability | 8a0e5ba |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.99% and 98.56%, engine 98.87% and 98.23% at the frozen RTL | coverage-3, RTL freeze | 9a4adcd |
-| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells after global route (groute-7), top 12.5% after placement (place-3) | check_vt, check-g7 | c59bdcc, 2cd7bf8 |
-| Slice utilization and aspect | 53%, 1.2:1 | 53.4% after global route of the frozen RTL (groute-7), 157.194 x 130.950 um (1.200:1); the first outline ended at 56% routed | check_floorplan, check-g7 | 2cd7bf8 |
+| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells on swaps-1 (check-s1), top 12.5% after placement (place-3) | check_vt, check-s1 | 595369b, 2cd7bf8 |
+| Slice utilization and aspect | 53%, 1.2:1 | 53.4% on the final slice (swaps-1), 157.194 x 130.950 um (1.200:1), signals on M1 to M6 (check-s1); the first outline ended at 56% routed | check_floorplan, check-s1 | 595369b |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.267% and VSS 0.261% (1.87 mV at the remap store) on the routed slice of the frozen RTL with M5 straps every 2.7 um (route-11 before its ECO, ideal supplies on its M6 pins; route-9 had 0.669% at 5.4 um); top not run | ir-r11, Slice ECO, RTL comparison and grid | c2143e0 |
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
 | Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
-Open: the slice's final stage on route-11 (its routing after the ECO takes about 40 minutes a
-round), its GDS, views from the final layout and its full sign-off run; the ports stage's move of
-the new port queues' registers to the pins, then the top from synthesis with the changed RTL on
-the routed slice's views, the swap unit's port gate and the slice gates' enables, its repair,
-routing and sign-off; IR and power of the top.
+Open: the slice's final stage with its 15 hold buffers and the gather's select slew, routed
+from the global routes (about 3.5 h), then views from the final layout and a full sign-off run;
+the top's clock tree (late gated branches, the write port's gates along the south strip, the
+swap unit's port gate), its repair, routing, final stage and sign-off; IR and power of the top;
+flat timing and power on both levels' final netlists.
 
 ## Using the repository
 
@@ -77,7 +78,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (17 min 42 s in run ci-16) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (14 min 18 s in run ci-20) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
