@@ -118,6 +118,8 @@ Function runs (``signoff run --only``), with the figures that they printed:
    rtl-r11, rce_slice, "sign-off's rtl, slack and electrical on route-11 with the port net renamed (before the ECO)", "PARTIAL (rtl passed, its pending row to go; slack and electrical open)", "setup +0.2 ps, hold -9.2 ps at FF on 38 endpoints; 9 slew pins, worst 334.6 ps; rtl: 5 of 28,802 points on 20,000 random cycles", "Slice ECO, RTL comparison and grid"
    scan-1, rce_slice, "scripts/scan_shift.sh on groute-7's netlist (port net renamed)", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops", "Slice ECO, RTL comparison and grid"
    check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
+   scan-2, rce_slice, "scripts/scan_shift.sh on swaps-1's final netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, 65 s", "Slice ECO, RTL comparison and grid"
+   check-s1, rce_slice, "check_floorplan and check_vt on swaps-1 (make check-slice CHECK_STAGE=final), after the routing layer check was mended", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk, signals on M1 to M6; SLVT 16.3% of 41,541 cells; with M5 expected the check fails on 2,524 nets", "Slice ECO, RTL comparison and grid"
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 
    ci-4, both, .ci/run from a clean clone, passed, "17 min 20 s", 

@@ -220,3 +220,10 @@ slew limit at SS (326.0 ps) and six at FF (330.6 ps); the stage's second slew pa
 driver over the limit and swapped none. The run's figures are the recorded sign-off figures.
 Those misses are for the final stage's 15 hold buffers and a larger driver or a split select
 net, which need the slice routed again; the pending rows carry these figures.
+
+On swaps-1's final netlist and database the project's scan shift passed (``scan-2``: four chains
+of 2,295 to 2,296 flops, 9,183 scan flops), and so did ``check_floorplan`` and ``check_vt``
+(``check-s1``: 53.4% of the core, 1.200:1, signals on M1 to M6, SLVT 16.3% of 41,541 cells).
+The floorplan check's routing layer test had never met a routed database and stopped with a Tcl
+error on this one; it now reads each wire path by path, passes here, and fails on 2,524 nets when
+M5 is expected in place of M6.
