@@ -21,10 +21,6 @@ proc driver_of {net} {
   return NULL
 }
 
-# PORT CELLS
-# The placer leaves a port's register, and the reset gate of an output valid, wherever their
-# other nets pull them: ts_req_valid's gate stood 170 ps of wire from its pin. They are moved
-# next to their pins, and the buffers that repair had strung towards the old places go.
 # A point inside the core next to a pin
 proc pin_point {bterm} {
   global core dbu
@@ -34,6 +30,10 @@ proc pin_point {bterm} {
   return [list $x $y]
 }
 
+# PORT CELLS
+# The placer leaves a port's register, and the reset gate of an output valid, wherever their
+# other nets pull them: ts_req_valid's gate stood 170 ps of wire from its pin. They are moved
+# next to their pins, and the buffers that repair had strung towards the old places go.
 set moves {}
 set stale {}
 set bypass {}
