@@ -636,6 +636,16 @@ balance delays only early ones. The registers of both clocks stood at 795.6 ps a
 937.2 ps at the 90th percentile (1,026.7 and 1,055.6 ps in ``tree-11``), and hold before repair
 went from -206.2 to -267.7 ps. The top's tree stage now builds with the insertion delay off;
 the late gated branches, the write port's gates with 548 registers along the strip among them,
-are the next part of the tree to shorten. The read request queue's control
-registers at the ``rd_req_ready`` pin and the ID valid bits that ``accepted`` sets from there
-are the largest group left after the tree; their paths were not read in this trial.
+are the next part of the tree to shorten. Three of the groups left were read on ``tree-12``'s
+database before wire repair:
+
+- ``spare_count[1]`` (-125.0 ps): ``rd_req_ready`` arrives 410 ps after the reference
+  register's clock (789.2 ps), crosses 92 ps of wire, four gates and 94 ps more of wire, and
+  the register is clocked at 652.7 ps, 137 ps before that reference.
+- ``id_valid[5]`` (-78.8 ps): the return queue's ``lookup_id``, clocked at 856.7 ps, drives
+  three wire buffers into the spine and eight gates; the ID valid bit is clocked at 588.6 ps,
+  268 ps earlier.
+- ``in_flight[0]`` (-121.9 ps): the slice's ``wo_valid`` comes 497.2 ps after its clk pin
+  (538.6 ps), then 280 ps of wire buffers and eight gates into a register clocked at 588.9 ps.
+
+Each of them loses to the spread between branches more than to its logic.
