@@ -218,8 +218,9 @@ TT on one; and by 0.4 ps at FF on two, read-in write data registers into a sourc
 the swaps: 38 endpoints, -9.2 ps). Five pins of the gather's select nets stay over the 320 ps
 slew limit at SS (326.0 ps) and six at FF (330.6 ps); the stage's second slew pass found one
 driver over the limit and swapped none. The run's figures are the recorded sign-off figures.
-Those misses are for the final stage's 15 hold buffers and a larger driver or a split select
-net, which need the slice routed again; the pending rows carry these figures.
+Those misses are for the final stage's hold buffers (15 on the flow's own extracted timing,
+which read -0.4 ps where sign-off reads -3.4 ps at SS) and for a larger driver or a split select
+net, all of which need the slice routed again; the pending rows carry these figures.
 
 On swaps-1's final netlist and database the project's scan shift passed (``scan-2``: four chains
 of 2,295 to 2,296 flops, 9,183 scan flops), and so did ``check_floorplan`` and ``check_vt``
