@@ -180,7 +180,7 @@ bumps: $(TOP)/pdn.odb
 # ---------------------------------------------------------------------------
 # CHECKS
 # check = LEVEL, database or netlist, script
-check = LEVEL=$(1) BUILD=build/$(1) INPUT=$(2) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(OPENROAD) $(3)
+check = LEVEL=$(1) BUILD=$(if $(filter rce_slice,$(1)),$(SLICE),$(TOP)) INPUT=$(2) DONT_USE_CELLS="$(DONT_USE_CELLS)" $(OPENROAD) $(3)
 CASES := build/flow/cases
 
 # CHECK_STAGE names the database: placed in CI, final in make signoff, where utilization counts
