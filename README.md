@@ -55,9 +55,9 @@ commit is the one that holds the run's inputs.
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.99% and 98.56%, engine 98.87% and 98.23% at the frozen RTL | coverage-3, RTL freeze | 9a4adcd |
-| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells on swaps-1 (check-s1), top 12.5% after placement (place-3) | check_vt, check-s1 | 595369b, 2cd7bf8 |
+| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells on swaps-1 (check-s1), top 15.0% of 79,375 cells after placement (check-t15) | check_vt, check-s1, check-t15 | 595369b, 9561edf |
 | Slice utilization and aspect | 53%, 1.2:1 | 53.4% on the final slice (swaps-1), 157.194 x 130.950 um (1.200:1), signals on M1 to M6 (check-s1); the first outline ended at 56% routed | check_floorplan, check-s1 | 595369b |
-| Top aspect and channels | 1.6:1, <= 12 um | 670.6 x 419.0 um, 12 um, keep-out at 60% / 40% (place-8) | check_floorplan | 6d0864d |
+| Top aspect and channels | 1.6:1, <= 12 um | 670.788 x 419.310 um (1.600:1), spine 148.4 um, keep-out centred at 60% / 40%, channels within the limit, with both port queues (check-t15 on place-15) | check_floorplan, check-t15 | 9561edf |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
 | IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.267% and VSS 0.261% (1.87 mV at the remap store) on the routed slice of the frozen RTL with M5 straps every 2.7 um (route-11 before its ECO, ideal supplies on its M6 pins; route-9 had 0.669% at 5.4 um); top not run | ir-r11, Slice ECO, RTL comparison and grid | c2143e0 |
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
