@@ -649,3 +649,16 @@ database before wire repair:
   (538.6 ps), then 280 ps of wire buffers and eight gates into a register clocked at 588.9 ps.
 
 Each of them loses to the spread between branches more than to its logic.
+
+The cts stage ran on the tree stage's database with the insertion delay off (``cts-7``, through
+make, which rebuilt ``tree-12``'s figures exactly). Its setup repair ended at -97.7 ps over 15
+endpoints (622.7 ps in all), the worst ``spare_count[1]``; ``cts-6`` had stopped at -135.9 ps with
+TNS -24.3 ns. Its hold repair then met hold with 8,510 buffers (5,263 endpoints, from -269.5 ps,
+worst the write queue's spare data scan inputs), and legalization moved cells up to 133.2 um
+(7.7 um on average, wire length +8%): setup fell to -1,442.0 ps, TNS -134.9 ns. The worst path
+is a read return data input through 13 hold buffers that the legalizer had strung out, five of
+them driving 36 fF each. The hold misses come from the spread that the tree left: an input pin is
+timed against the port registers' reference register, and with late gated branches beside early
+ones the capture registers switch up to 100 ps before or after it. The port registers' balance
+(within 45 ps of their mean, as the plan asks) and room for the hold buffers along the south
+strip come before the next hold repair.
