@@ -659,6 +659,7 @@ worst the write queue's spare data scan inputs), and legalization moved cells up
 is a read return data input through 13 hold buffers that the legalizer had strung out, five of
 them driving 36 fF each. The hold misses come from the spread that the tree left: an input pin is
 timed against the port registers' reference register, and with late gated branches beside early
-ones the capture registers switch up to 100 ps before or after it. The port registers' balance
+ones the capture registers switch well before or after it (``spare_count[1]`` 137 ps before it
+in ``tree-12``). The port registers' balance
 (within 45 ps of their mean, as the plan asks) and room for the hold buffers along the south
 strip come before the next hold repair.
