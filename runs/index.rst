@@ -141,3 +141,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-18, both, .ci/run from a clean clone, passed, "13 min 28 s at e1ce9dd, with both port queues; engine coverage 98.91% and 98.32%, mutants slice 96.7% and 90%, engine 90% and 90%, the same survivors; page_cycles 67.78", "RTL freeze"
    ci-19, both, .ci/run from a clean clone, passed, "15 min 5 s at a1cbc9a, with the pending rows of route-11", 
    ci-20, both, .ci/run from a clean clone, passed, "14 min 18 s at the tree of e90d01a, with the ports and final stage changes, beside the slice's sign-off run", 
+   ci-21, both, .ci/run from a clean clone, passed, "14 min 59 s at 73cacd1, with the checks in the level's own build folder, beside the top's clock-tree repair", 

@@ -79,7 +79,7 @@ picture.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (14 min 18 s in run ci-20) |
+| `make ci` | the test command: `signoff lock`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the slice through placement with `check_floorplan`, `check_vt`, the flow check and its deliberate bad inputs, the four-state reset simulation of both levels, then `signoff run --early` on the placed slice and on the top's netlist (14 min 59 s in run ci-21) |
 | `make synth-slice place-slice cts-slice route-slice` | slice synthesis, placement, clock tree, routing, final views and GDS |
 | `make synth-top place-top` | top synthesis and placement with the slices as hardened blocks, port cells moved to their pins (`route-top` continues to GDS) |
 | `make bumps` | the bump list of the top's IR analysis, read off its M9 straps into `signoff/alterf_rce.bumps.toml` |
