@@ -657,9 +657,10 @@ TNS -24.3 ns. Its hold repair then met hold with 8,510 buffers (5,263 endpoints,
 worst the write queue's spare data scan inputs), and legalization moved cells up to 133.2 um
 (7.7 um on average, wire length +8%): setup fell to -1,442.0 ps, TNS -134.9 ns. The worst path
 is a read return data input through 13 hold buffers that the legalizer had strung out, five of
-them driving 36 fF each. The hold misses come from the spread that the tree left: an input pin is
-timed against the port registers' reference register, and with late gated branches beside early
-ones the capture registers switch well before or after it (``spare_count[1]`` 137 ps before it
-in ``tree-12``). The port registers' balance
+them driving 36 fF each. The two paths named here come from the spread that the tree left: the
+worst hold miss was a scan input between branches, and an input pin is timed against the port
+registers' reference register, while with late gated branches beside early ones the capture
+registers switch well before or after it (``spare_count[1]`` 137 ps before it in ``tree-12``).
+Where the 8,510 buffers went was not counted. The port registers' balance
 (within 45 ps of their mean, as the plan asks) and room for the hold buffers along the south
 strip come before the next hold repair.
