@@ -63,7 +63,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    place-15, alterf_rce, "as place-14 without the spare entries (2,249 port cells)", +0.3, 0, not run, not run, not run, "180,069 with slices; 65%", Top routability
    tree-11, alterf_rce, "clock tree of place-15", "-321.0 after wire repair", "-69,541.6 (924 endpoints)", "-206.2 before repair", not run, not run, "builder 245 delay buffers, 442 on gated branches; free registers 1,011.5 ps; registers 1,026.7 ps median, 1,055.6 ps 90th percentile; slice pins 768.1 ps, top registers 1,030.9 ps", Top routability
    tree-12, alterf_rce, "clock tree of place-15 with the builder's insertion delay off (trial)", "-161.0 after wire repair", "-18,126.4 (260 endpoints)", "-267.7 before repair", not run, not run, "free registers 650.6 ps, no gated branch early; registers 795.6 ps median, 937.2 ps 90th percentile; slice pins 537.4 ps, top registers 809.9 ps", Top routability
-   cts-7, alterf_rce, "clock-tree repair of the tree stage with the insertion delay off (tree-12 rebuilt by make): setup repair, then 8,510 hold buffers, legalization up to 133.2 um", "-1,442.0 after hold repair (-97.7 over 15 endpoints after setup repair)", "-134,853.8", "-12.0 (from -269.5 over 5,263 endpoints)", not run, not run, "181,991 with slices; 65%", Top routability
+   cts-7, alterf_rce, "clock-tree repair of the tree stage with the insertion delay off (tree-12 rebuilt by make): setup repair, then 17,096 hold buffers (8,510 in its log), legalization up to 133.2 um", "-1,442.0 after hold repair (-97.7 over 15 endpoints after setup repair)", "-134,853.8", "-12.0 (from -269.5 over 5,263 endpoints)", not run, not run, "181,991 with slices; 65%", Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

@@ -653,14 +653,14 @@ Each of them loses to the spread between branches more than to its logic.
 The cts stage ran on the tree stage's database with the insertion delay off (``cts-7``, through
 make, which rebuilt ``tree-12``'s figures exactly). Its setup repair ended at -97.7 ps over 15
 endpoints (622.7 ps in all), the worst ``spare_count[1]``; ``cts-6`` had stopped at -135.9 ps with
-TNS -24.3 ns. Its hold repair then met hold with 8,510 buffers (5,263 endpoints, from -269.5 ps,
-worst the write queue's spare data scan inputs), and legalization moved cells up to 133.2 um
-(7.7 um on average, wire length +8%): setup fell to -1,442.0 ps, TNS -134.9 ns. The worst path
-is a read return data input through 13 hold buffers that the legalizer had strung out, five of
-them driving 36 fF each. The two paths named here come from the spread that the tree left: the
-worst hold miss was a scan input between branches, and an input pin is timed against the port
-registers' reference register, while with late gated branches beside early ones the capture
-registers switch well before or after it (``spare_count[1]`` 137 ps before it in ``tree-12``).
-Where the 8,510 buffers went was not counted. The port registers' balance
-(within 45 ps of their mean, as the plan asks) and room for the hold buffers along the south
-strip come before the next hold repair.
+TNS -24.3 ns. Its hold repair then met hold with 17,096 buffers in the database, although its log
+counts 8,510 (5,263 endpoints, from -269.5 ps, worst the write queue's spare data scan inputs), and
+legalization moved cells up to 133.2 um (7.7 um on average, wire length +8%): setup fell to
+-1,442.0 ps, TNS -134.9 ns. The worst path is a read return data input through 13 hold buffers that
+the legalizer had strung out, five of them driving 36 fF each. The two paths named here come from
+the spread that the tree left: the worst hold miss was a scan input between branches, and an input
+pin is timed against the port registers' reference register, while with late gated branches beside
+early ones the capture registers switch well before or after it (``spare_count[1]`` 137 ps before
+it in ``tree-12``). Of the 17,096, 6,333 stand in the south strip (the lowest 20 um), 10,675 in the
+spine and 136 at the west pins. The port registers' balance (within 45 ps of their mean, as the
+plan asks) and room for the hold buffers along the south strip come before the next hold repair.

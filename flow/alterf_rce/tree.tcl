@@ -27,7 +27,7 @@ proc clock_tree_synthesis {args} {
   # ahead of it, and the worst slack after the tree went from -321.0 to -161.0 ps (tree-12).
   # Gated branches later than the free registers stay late: the registers' 90th percentile
   # stood 142 ps after their median (29 ps in tree-11), hold before repair went from -206.2 to
-  # -267.7 ps, and the cts stage's hold repair then took 8,510 buffers (cts-7). Before that
+  # -267.7 ps, and the cts stage's hold repair then took 17,096 buffers (cts-7). Before that
   # balance existed, the same option had left the registers spread from 694 to 937 ps (tree-2).
   stock_clock_tree_synthesis {*}$args -no_insertion_delay
   foreach entry $slice_clocks {

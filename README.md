@@ -23,7 +23,7 @@ DRT-1231 (final-6), so the stage now routes from the global routes after such an
 not yet run. The top with both port queues (top-15) was placed at +0.3 ps; after its clock tree
 it missed by 321.0 ps over 924 endpoints, and a trial with the tree builder's insertion delay
 off (tree-12, now the top's tree stage) by 161.0 ps over 260, with every slice gate's enable
-met; its repair reached -97.7 ps before the hold buffers, whose 8,510 legalized cells then broke
+met; its repair reached -97.7 ps before the hold buffers, whose 17,096 legalized cells then broke
 setup (cts-7). The top has not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
@@ -48,7 +48,7 @@ commit is the one that holds the run's inputs.
 | RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
 | Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
 | Setup, top, after the clock tree | slack >= 0 | -161.0 ps over 260 endpoints after wire repair with the builder's insertion delay off (tree-12; worst the swap unit's cloned port gate, every slice gate enable met); -321.0 ps over 924 with it on (tree-11). The repair of tree-12 (cts-7) reached -97.7 ps over 15 endpoints before its hold buffers and -1,442.0 ps after them | tree-12, tree-11, cts-7, Top routability | 8a0e5ba, 9561edf |
-| Hold, top | slack >= 0 | cts-7 (tree with the builder's insertion delay off): -269.5 ps over 5,263 endpoints after the tree, met by 8,510 hold buffers, whose legalization (cells moved up to 133.2 um) took setup from -97.7 to -1,442.0 ps; -12.0 ps left in the stage's report | cts-7, Top routability | 8a0e5ba |
+| Hold, top | slack >= 0 | cts-7 (tree with the builder's insertion delay off): -269.5 ps over 5,263 endpoints after the tree, met by 17,096 hold buffers (8,510 in the stage's log), whose legalization (cells moved up to 133.2 um) took setup from -97.7 to -1,442.0 ps; -12.0 ps left in the stage's report | cts-7, Top routability | 8a0e5ba |
 | Top clock tree | port registers within 45 ps of their mean | tree-12: registers at 795.6 ps (median) and 937.2 ps (90th percentile), slice clk pins 537.4 ps for 265.4 ps of slice insertion, top registers 809.9 ps; tree-11: 1,026.7 and 1,055.6 ps, slice clk pins 768.1 ps; port registers not measured | tree-12, tree-11, Top routability | 8a0e5ba |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
