@@ -357,10 +357,6 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers [[$iterm getInst] getName]
   }
 }
-# and so do buffers that an earlier part moved
-foreach move $moves {
-  lappend port_buffers [[lindex $move 0] getName]
-}
 set removed {}
 foreach name [lsort -unique $stale] {
   if {$name ni $port_buffers} {
