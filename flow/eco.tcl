@@ -6,6 +6,67 @@ unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
   read_spef -corner $corner [file rootname $::env(INPUT)].spef
 }
+# INPUT HOLD AGAINST EACH CORNER'S REFERENCE
+# Sign-off times each corner alone, so an input's earliest change counts from the register
+# nearest that corner's own mean clock arrival; this session, with both corners loaded, counts
+# from the one register nearest both means. At SS the slice's session took a register clocked
+# 9.8 ps after the one sign-off took (269.9 and 260.1 ps), so sq_cpl_grant's hold read +6.4 ps
+# here and -3.4 ps in sign-off (signoff-s1). For the repair, each referenced input's earliest
+# change comes earlier by the largest such gap of its clock, less the hold margin but 1 ps: an
+# input needs no margin for flat timing, since the block's view carries its hold requirement to
+# the top's own repair. With the whole gap, 446 hold buffers crowded the input edge and global
+# routing was still in overflow after 34 extra rounds (route-11 needed 4). The latest change is
+# left as it is: a later reference there makes setup here the more pessimistic.
+proc reference_gaps {} {
+  set gaps [dict create]
+  foreach key [array names ::clock_arrival::chosen] {
+    set clock [lindex [split $key ,] 0]
+    set chosen $::clock_arrival::chosen($key)
+    lassign [::clock_arrival::measure $clock] name pins means
+    set own [dict create]
+    dict for {pin corners} $pins {
+      set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $rising $name]} continue
+      dict for {corner time} [dict get $rising $name] {
+        set off [expr {abs($time - [dict get $means $corner])}]
+        if {![dict exists $own $corner] || $off < [lindex [dict get $own $corner] 0]} {
+          dict set own $corner [list $off $time [sta::get_full_name $pin]]
+        }
+      }
+    }
+    set taken [dict get [::clock_arrival::at_vertex [lindex [$chosen vertices] 0] rise 1] $name]
+    set gap 0.0
+    dict for {corner entry} $own {
+      lassign $entry off time label
+      set late [sta::time_sta_ui [expr {[dict get $taken $corner] - $time}]]
+      puts [format "eco: %s at %s: reference %s here, %s alone, %.1f ps later here" \
+              $name $corner [sta::get_full_name $chosen] $label $late]
+      set gap [expr {max($gap, $late)}]
+    }
+    dict set gaps $name $gap
+  }
+  return $gaps
+}
+proc lower_input_min_delays {gaps allowance} {
+  set file [file join $::build eco_constraints.sdc]
+  write_sdc $file
+  set source [open $file]
+  set lines [split [string map [list "\\\n" " "] [read $source]] "\n"]
+  close $source
+  set originals {}
+  foreach line $lines {
+    set pattern {^set_input_delay\s+(\S+)\s+-clock\s+\[get_clocks\s+\{(\S+)\}\](.*)$}
+    if {![regexp $pattern $line -> delay clock rest]} continue
+    if {[string first "-reference_pin" $rest] < 0 || [string first " -min" $rest] < 0} continue
+    if {![dict exists $gaps $clock] || [dict get $gaps $clock] <= $allowance} continue
+    set lowered [expr {$delay - [dict get $gaps $clock] + $allowance}]
+    eval "set_input_delay $lowered -clock \[get_clocks \{$clock\}\]$rest"
+    lappend originals $line
+  }
+  puts "eco: [llength $originals] earliest input changes lowered"
+  return $originals
+}
+
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -36,7 +97,10 @@ proc net_pins {} {
 # until hold has its margin, where the paths through them keep their setup margin at SS;
 # the drivers of nets over the slew limit become faster flavours where hold allows. Only
 # what a swap cannot reach is left to buffers, which need routing.
+# The hold margin is for flat timing across the hierarchy, where hold inside a block reads a
+# few picoseconds worse than in the block alone.
 set swap_hold_margin 6
+set input_min_delays [lower_input_min_delays [reference_gaps] [expr {$swap_hold_margin - 1}]]
 set swap_setup_floor 15
 set swap_hold_floor 20
 
@@ -166,7 +230,6 @@ set pins_before [net_pins]
 
 # REPAIR
 # Unchanged cells stay where they are; only new and resized cells move
-global_route -start_incremental
 
 # Every output port that switches gets a buffer of its own beside its pin, where the tree
 # stage's scan reorder joined a chain's last flop to the port's net
@@ -195,8 +258,77 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 puts "eco: $port_buffers output ports buffered"
+
+# A buffer or inverter whose net still has a pin within slew_margin of the slew limit after the
+# swaps gets a twin on its own input, which takes the half of the loads farthest from it. The
+# routing stage's parasitics read the gather's select net (94 loads over 34 by 26 um) just over
+# the limit where sign-off read it 6 to 11 ps over (signoff-s1), and a faster flavour of its
+# BUFx10 driver did not bring it under.
+set slew_limit 320
+set slew_margin 20
+proc split_loads {limit margin} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach cell [get_cells -hierarchical -filter "ref_name=~BUF* || ref_name=~INV*"] {
+    set driver [lindex [get_pins -of_objects $cell -filter "direction==output"] 0]
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    if {[llength $loads] < 8} continue
+    set worst 0
+    foreach pin $loads {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+    if {$worst < $limit - $margin} continue
+    set inst [$block findInst [get_full_name $cell]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    lassign [$inst getLocation] x0 y0
+    set ranked {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm]
+    }
+    set ranked [lsort -integer -decreasing -index 0 $ranked]
+    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    set twin [odb::dbInst_create $block [$inst getMaster] "split_buffer_$split"]
+    set twin_net [odb::dbNet_create $block "split_buffer_${split}_net"]
+    set sum_x 0
+    set sum_y 0
+    foreach entry $far {
+      set iterm [lindex $entry 1]
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+    [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
+    puts [format "eco: %s %s at %.1f ps on %d loads: %d moved to split_buffer_%d" [get_full_name $cell] \
+            [get_property $cell ref_name] $worst [llength $loads] [llength $far] $split]
+    incr split
+  }
+  return $split
+}
+puts "eco: [split_loads $slew_limit $slew_margin] nets split for slew"
 repair_timing -setup -setup_margin 2 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $swap_hold_margin -max_buffer_percent 5 -verbose
+# The constraints' own earliest input changes again, for the stage's report
+foreach line $input_min_delays {
+  eval $line
+}
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -212,11 +344,11 @@ global_connect
 
 # WIRES
 # A net whose pins changed, or whose cells moved or changed master, counts as changed. With
-# none, the swaps stand on the routed wires. Otherwise every signal wire goes and the router
-# starts again from the global routes: the routed wires kept, it stopped each time in a later
-# round on a pin of an unchanged cell that had no access point (DRT-1231: final-1, final-4, and
-# twice in final-6, each retry another 35 minutes of first round), while the full routing of
-# the slice from its global routes (route-11) ended clean.
+# none, the swaps stand on the routed wires. Otherwise every signal wire goes and the design
+# is routed again, globally and in detail: with the routed wires kept, the router stopped each
+# time in a later round on a pin of an unchanged cell that had no access point (DRT-1231:
+# final-1, final-4, and twice in final-6, each retry another 35 minutes of first round), while
+# the full routing of the slice from its global routes (route-11) ended clean.
 set cells_after [cell_states]
 set pins_after [net_pins]
 set changed 0
@@ -233,7 +365,6 @@ dict for {name names} $pins_after {
 }
 if {$changed == 0 && $nets == 0} {
   puts "eco: no cell or net changed"
-  global_route -end_incremental
   fill_rows
   return
 }
@@ -247,7 +378,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: $changed cells and $nets nets changed, $destroyed wires removed"
-global_route -end_incremental
+# The global routes are made again in full, as in the global routing stage: incrementally, for
+# the 903 nets that the ECO changed on route-11, the router had not ended after 15 minutes, where
+# the whole slice takes about a minute
+global_routing_layers
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose
+detailed_routing_layers
 
 # ROUTING
 route_detail eco

@@ -5,27 +5,11 @@ set_wire_rc -clock -layer M5
 # Scan enable is free in the flow, so that the shift paths get hold repair
 unset_case_analysis [get_ports scan_en]
 
-# CAPACITY
-# The global router takes away its top layer over a block whose obstructions reach the layer
-# below it. With M7 on top it saw no track over the slices, where M7 is the top's only layer,
-# and pushed the south buses onto M3 (overflow 170,065 with M7 14% used). The top therefore
-# routes with M8 as its top layer at no capacity, and M7 is made the top layer again before
-# the database is written, for the detailed router.
 set placement_limits {}
 if {$level eq "alterf_rce"} {
-  set_routing_layers -signal M2-M8 -clock M4-M8
   set placement_limits {-max_displacement {200 100}}
 }
-
-# The detailed router's violations crowd on M2 and M3, where every cell pin is reached, so those
-# layers are held back most and the wires go up to the higher layers
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4 0.25
-set_global_routing_layer_adjustment M5-$top_layer 0.15
-if {$level eq "alterf_rce"} {
-  set_global_routing_layer_adjustment M8 1.0
-}
+global_routing_layers
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/groute_congestion.rpt -verbose
 
@@ -54,5 +38,5 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage
 
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+detailed_routing_layers
 write_db $build/groute.odb
