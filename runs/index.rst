@@ -64,6 +64,16 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-11, alterf_rce, "clock tree of place-15", "-321.0 after wire repair", "-69,541.6 (924 endpoints)", "-206.2 before repair", not run, not run, "builder 245 delay buffers, 442 on gated branches; free registers 1,011.5 ps; registers 1,026.7 ps median, 1,055.6 ps 90th percentile; slice pins 768.1 ps, top registers 1,030.9 ps", Top routability
    tree-12, alterf_rce, "clock tree of place-15 with the builder's insertion delay off (trial)", "-161.0 after wire repair", "-18,126.4 (260 endpoints)", "-267.7 before repair", not run, not run, "free registers 650.6 ps, no gated branch early; registers 795.6 ps median, 937.2 ps 90th percentile; slice pins 537.4 ps, top registers 809.9 ps", Top routability
    cts-7, alterf_rce, "clock-tree repair of the tree stage with the insertion delay off (tree-12 rebuilt by make): setup repair, then 17,096 hold buffers (8,510 in its log), legalization up to 133.2 um", "-1,442.0 after hold repair (-97.7 over 15 endpoints after setup repair)", "-134,853.8", "-12.0 (from -269.5 over 5,263 endpoints)", not run, not run, "181,991 with slices; 65%", Top routability
+   tree-13, alterf_rce, "clock tree of place-15 with gates over 128 registers split, insertion delay off (trial)", not run, not run, not run, not run, not run, "core registers 703.8 / 821.8 / 895.5 ps (10th, median, 90th), 37.1% within 45 ps", Top routability
+   tree-14, alterf_rce, "clock tree of place-15 with gates split and the builder's insertion delay (trial)", "-349.1 after wire repair", "-65,706.2", "-160.2 after wire repair", not run, not run, "core 844.8 / 862.0 / 884.5 ps, 98.6% within 45 ps; fabric 100%; 95 of 297 gate enables missed", Top routability
+   skew-1, alterf_rce, "tree-14 after wire repair with 451 delay buffers ahead of the gates whose enables missed (trial, not kept)", -180.5, "-50,733.0", -441.2, not run, not run, "every enable within 10 ps; write data outputs -158.8", Top routability
+   place-16, alterf_rce, "top-15's global placement, ports stage with moved registers as the port's (3,372 port cells, 1,135 gates with their registers)", +0.4, 0, not run, not run, not run, "65%", Top routability
+   tree-15, alterf_rce, "clock tree of place-16, gates split, insertion delay on (make)", "-309.1 after wire repair", "-58,119.5", "-149.3 after wire repair", not run, not run, "spare_valid at 986.7 ps; 94 gate enables missed", Top routability
+   cts-8, alterf_rce, "clock-tree repair of tree-15: setup repair, then 7,757 hold buffers, legalization up to 174.6 um", "-1,120.4 after hold repair (-149.0 over 798 endpoints after setup repair)", "-249,013.3", "-12.9 (from -160.4 over 3,329 endpoints)", not run, not run, "181,941 with slices; 65%", Top routability
+   place-17, alterf_rce, "as place-16, copied enable gates fed from the heads of their buffer trees", +0.4, 0, not run, not run, not run, "65%", Top routability
+   tree-16, alterf_rce, "clock tree of place-17 with late branches moved up (252)", not run, not run, not run, not run, not run, "core 847.6 / 867.3 / 885.1 ps, 98.5% within 45 ps; 216 registers more than 45 ps early, none late", Top routability
+   cts-9, alterf_rce, "clock-tree repair of tree-16: setup repair, then 8,269 hold buffers, legalization up to 174.7 um", "-1,695.3 after hold repair (-103.6 over 6 endpoints after setup repair)", "-221,546.8", "-30.5 (from -187.7 over 3,532 endpoints)", not run, not run, "181,978 with slices; 65%", Top routability
+   tree-17, alterf_rce, "as tree-16 with a 45 ps threshold and no net earlier than wanted (trial, not kept)", not run, not run, "3,282 FF and 2,522 SS endpoints under 4 ps before repair", not run, not run, "core 846.7 / 871.6 / 887.5 ps, 97.3% within 45 ps; 343 early, 70 late", Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

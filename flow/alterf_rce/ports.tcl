@@ -146,13 +146,20 @@ puts "ports: $ready_registers registers of ready inputs moved to their pins"
 # A ready input that reaches a port register through a gate or two crossed the lower row twice:
 # wr_ready's gates stood at the skid in the spine, between the pin and port_valid beside it.
 # Gates that feed a moved register alone, and that a port input reaches within two gates, go
-# with the register.
+# with the register. A register moved to its pin counts as the port's: the write port's gate
+# took its enable from !(port_valid && spare_valid), both beside wr_ready, through a gate that
+# the placer put in the spine, 150 um and five wire buffers each way, and missed the gating
+# check by 349.1 ps once the tree was balanced (tree-14).
 proc from_port {net} {
+  global moved
   while {$net ne "NULL"} {
     if {[llength [$net getBTerms]]} {
       return 1
     }
     set source [driver_of $net]
+    if {$source ne "NULL" && [is_register $source] && [dict exists $moved [$source getName]]} {
+      return 1
+    }
     if {$source eq "NULL" || ![is_buffer $source]} {
       return 0
     }
@@ -209,8 +216,11 @@ puts "ports: $ready_gates gates of ready inputs moved with their registers"
 # gated branch stays short, and its enable's gates that a port input reaches within three gates
 # are copied for it alone and go with it. The write port's gate had its enable from wr_ready
 # through three gates in the spine, and missed the gating check by 365 ps after the tree (tree-8).
+# A copy takes its inputs from the heads of their buffer trees, as the port gates do below: from
+# a leaf of spare_valid's tree, which selects the 548 write data muxes along the strip, the copy
+# had eleven wire buffers (580 ps) behind it (tree-15).
 proc copy_cone {iterm depth} {
-  global cone_copies
+  global cone_copies bypass
   set net [$iterm getNet]
   set source [driver_of $net]
   while {$source ne "NULL" && [is_buffer $source]} {
@@ -229,6 +239,7 @@ proc copy_cone {iterm depth} {
     set target [$copy findITerm [[$pin getMTerm] getName]]
     if {[$pin isInputSignal]} {
       $target connect [$pin getNet]
+      lappend bypass [list $copy [[$pin getMTerm] getName]]
     } elseif {[$pin isOutputSignal]} {
       $target connect $output
     }

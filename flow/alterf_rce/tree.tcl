@@ -20,22 +20,105 @@ proc clock_tree_synthesis {args} {
     lappend slice_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
   }
+  split_large_gates 128
+
   # The builder takes the clock gates for macros and delays the registers' tree to their
-  # estimated insertion delay: 245 delay buffers put the free registers' median at 1,011.5 ps
-  # (tree-11). The gated branches are balanced below (balance_gated_branches), so the
-  # builder's insertion delay is off: the median fell to 650.6 ps, no gated branch was left
-  # ahead of it, and the worst slack after the tree went from -321.0 to -161.0 ps (tree-12).
-  # Gated branches later than the free registers stay late: the registers' 90th percentile
-  # stood 142 ps after their median (29 ps in tree-11), hold before repair went from -206.2 to
-  # -267.7 ps, and the cts stage's hold repair then took 17,096 buffers (cts-7). Before that
-  # balance existed, the same option had left the registers spread from 694 to 937 ps (tree-2).
-  stock_clock_tree_synthesis {*}$args -no_insertion_delay
+  # estimated insertion delay. With the large gates whole, that put the free registers' median
+  # at 1,011.5 ps, and the write port's gates so early that their enables missed by 321.0 ps
+  # (tree-11); without the insertion delay every gated branch stayed late, 48 to 257 ps after
+  # the free registers' median, and hold before repair read -267.7 ps (tree-12). With the large
+  # gates split, the builder's insertion delay brought 98.6% of the core registers within 45 ps
+  # of their median of 862.0 ps and every fabric register within 45 ps of its own (tree-14).
+  stock_clock_tree_synthesis {*}$args
   foreach entry $slice_clocks {
     lassign $entry iterm net
     $iterm connect $net
   }
   rejoin_cloned_enables
   slice_clock_branches $slice_clocks
+}
+
+# LARGE GATES
+# A gate with hundreds of registers along the spine or the south strip gets a deep branch: in
+# tree-12 the return queue's and the write-out arbiter's gates (519 to 551 registers each,
+# spread over up to 230 um) clocked their registers 170 to 260 ps after the free registers'
+# median, and with the builder's insertion delay (tree-11) those gates switched so early that
+# their enables missed by up to 321 ps. A gate with more registers than the limit is split
+# into copies on its clock and enable nets, one for each run of registers along the longer
+# side of their spread, each copy at the centre of its run; the original keeps the run
+# nearest to it.
+proc split_large_gates {limit} {
+  set block [ord::get_db_block]
+  set copies 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {!$registers || [llength $loads] <= $limit} continue
+    set xs [lmap entry $loads {lindex $entry 1}]
+    set ys [lmap entry $loads {lindex $entry 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -integer -index [expr {$wide ? 1 : 2}] $loads]
+    set runs [expr {int(ceil([llength $loads] / double($limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($runs)))}]
+    set groups {}
+    set centres {}
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      lappend groups $group
+      set cx [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      lappend centres [list $cx $cy]
+    }
+    lassign [$inst getLocation] x0 y0
+    set kept 0
+    set nearest 1e18
+    for {set index 0} {$index < [llength $centres]} {incr index} {
+      lassign [lindex $centres $index] cx cy
+      set distance [expr {abs($cx - $x0) + abs($cy - $y0)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set kept $index
+      }
+    }
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      if {$index == $kept} continue
+      lassign [lindex $centres $index] cx cy
+      set name "[$inst getName]_split$index"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+      $copy setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set wire [odb::dbNet_create $block "${name}_net"]
+      $wire setSigType CLOCK
+      [$copy findITerm GCLK] connect $wire
+      foreach entry [lindex $groups $index] {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $wire
+      }
+      incr copies
+    }
+    puts [format "tree: %s split into %d gates of up to %d registers" [$inst getName] $runs $size]
+    incr split
+  }
+  puts "tree: $split gates split, $copies copies added"
 }
 
 # CLONED GATES
@@ -178,6 +261,83 @@ proc mean_arrival {pins} {
     error "tree: no arrival on [llength $pins] pins"
   }
   return [expr {$sum / $count}]
+}
+
+# LATE BRANCHES
+# The builder balances its tree before it repairs the tree's long wires, and the wire buffers
+# that the repair adds are not balanced: the south strip's registers hang 190 um below the
+# spine's tree level, and spare_valid at the wr_ready pin was clocked at 986.7 ps, 125 ps after
+# the registers' median, behind three wire buffers (tree-15). A leaf net whose registers come
+# more than 30 ps after the median of all registers has the branch above it, up to the first
+# net of the tree with other loads, moved up the tree to the net whose driver switches earlier
+# by that lateness. Clock gates are not passed: a gate clocked earlier has less time for its
+# enable. In tree-16 no register was left more than 45 ps late, but 216 stood more than 45 ps
+# early, where a branch behind wire buffers moved up by more than its lateness; the registers
+# that it pulled ahead then cost hold on the paths that they launch.
+proc advance_late_branches {flop_pins} {
+  set block [ord::get_db_block]
+  set moved 0
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set arrivals [lsort -real [lmap pin $flop_pins {get_property $pin arrival_max_rise}]]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    # The registers' mean arrival on each leaf net
+    set leaves [dict create]
+    foreach pin $flop_pins {
+      set clock [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
+      dict lappend leaves [[$clock getNet] getName] [get_property $pin arrival_max_rise]
+    }
+    set plan {}
+    set seen [dict create]
+    dict for {name times} $leaves {
+      set late [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $median}]
+      if {$late <= 30.0} continue
+      # Up through single-load nets to the branch's head buffer and the net that feeds it
+      set net [$block findNet $name]
+      set head "NULL"
+      while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set head [$driver getInst]
+        set net [[$head findITerm A] getNet]
+        if {[llength [input_loads $net]] > 1} break
+      }
+      if {$head eq "NULL" || [dict exists $seen [$head getName]]} continue
+      dict set seen [$head getName] 1
+      # The nets above, with their drivers' arrival
+      set above {}
+      set upper $net
+      while {1} {
+        set driver [$upper getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set inst [$driver getInst]
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
+        lappend above [list $upper [get_property $pin arrival_max_rise]]
+        set upper [[$inst findITerm A] getNet]
+      }
+      if {[llength $above] < 2} continue
+      set wanted [expr {[lindex $above 0 1] - $late}]
+      set best ""
+      foreach entry [lrange $above 1 end] {
+        lassign $entry candidate arrival
+        if {$best eq "" || abs($arrival - $wanted) < abs([lindex $best 1] - $wanted)} {
+          set best $entry
+        }
+      }
+      lappend plan [list $head [lindex $best 0] $late]
+    }
+    puts [format "tree: pass %d, %d branches more than 30 ps after the registers' median of %.1f ps" \
+      $pass [llength $plan] $median]
+    if {![llength $plan]} break
+    foreach entry $plan {
+      lassign $entry head net late
+      set input [$head findITerm A]
+      $input disconnect
+      $input connect $net
+      incr moved
+    }
+    estimate_parasitics -placement
+  }
+  puts "tree: $moved late branches moved up the tree"
 }
 
 # GATED BRANCHES
@@ -355,6 +515,7 @@ proc slice_clock_branches {slice_clocks} {
     }
   }
   puts "tree: [llength $flop_pins] of [dict size $below] registers below the root found in timing"
+  advance_late_branches $flop_pins
   balance_gated_branches $root $flop_pins [lmap entry $gates {lindex $entry 0}]
   set root_loads {}
   set gate_names [lmap entry $gates {[lindex $entry 0] getName}]
