@@ -74,6 +74,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-16, alterf_rce, "clock tree of place-17 with late branches moved up (252)", not run, not run, not run, not run, not run, "core 847.6 / 867.3 / 885.1 ps, 98.5% within 45 ps; 216 registers more than 45 ps early, none late", Top routability
    cts-9, alterf_rce, "clock-tree repair of tree-16: setup repair, then 8,269 hold buffers, legalization up to 174.7 um", "-1,695.3 after hold repair (-103.6 over 6 endpoints after setup repair)", "-221,546.8", "-30.5 (from -187.7 over 3,532 endpoints)", not run, not run, "181,978 with slices; 65%", Top routability
    tree-17, alterf_rce, "as tree-16 with a 45 ps threshold and no net earlier than wanted (trial, not kept)", not run, not run, "3,282 FF and 2,522 SS endpoints under 4 ps before repair", not run, not run, "core 846.7 / 871.6 / 887.5 ps, 97.3% within 45 ps; 343 early, 70 late", Top routability
+   tree-18, alterf_rce, "as tree-16, a branch moved one net up in each of four passes (trial, not kept)", not run, not run, not run, not run, not run, "core 843.6 / 862.7 / 885.7 ps, 98.0% within 45 ps; 300 early, 3 late; 360 branches moved", Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
