@@ -20,11 +20,12 @@ pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and powe
 (five gather select pins at SS, 326.0 ps) stand in `signoff/pending`. The final stage's 15 hold
 buffers need the slice routed again: its ECO routing with the routed wires kept stopped twice on
 DRT-1231 (final-6), so the stage now routes from the global routes after such an ECO, which has
-not yet run. The top with both port queues (top-15) was placed at +0.3 ps; after its clock tree
-it missed by 321.0 ps over 924 endpoints, and a trial with the tree builder's insertion delay
-off (tree-12, now the top's tree stage) by 161.0 ps over 260, with every slice gate's enable
-met; its repair reached -97.7 ps before the hold buffers, whose 17,096 legalized cells then broke
-setup (cts-7). The top has not been routed.
+not yet run. The top with both port queues was placed at +0.3 ps (top-15). Its tree stage now splits
+the large clock gates and lets the tree builder balance the gated branches (98.5% of the core
+registers within 45 ps of their median, tree-16), and its ports stage copies the port gates'
+enable logic beside them: after setup repair it missed by 103.6 ps over 6 endpoints (cts-9), but
+its 8,269 hold buffers, once legalized, broke setup again (-1,695.3 ps). The top has not been
+routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
@@ -47,9 +48,9 @@ commit is the one that holds the run's inputs.
 | DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on swaps-1 (signoff-s1) | signoff-s1 | 35cc2b7 |
 | RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
 | Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
-| Setup, top, after the clock tree | slack >= 0 | -161.0 ps over 260 endpoints after wire repair with the builder's insertion delay off (tree-12; worst the swap unit's cloned port gate, every slice gate enable met); -321.0 ps over 924 with it on (tree-11). The repair of tree-12 (cts-7) reached -97.7 ps over 15 endpoints before its hold buffers and -1,442.0 ps after them | tree-12, tree-11, cts-7, Top routability | 8a0e5ba, 9561edf |
-| Hold, top | slack >= 0 | cts-7 (tree with the builder's insertion delay off): -269.5 ps over 5,263 endpoints after the tree, met by 17,096 hold buffers (8,510 in the stage's log), whose legalization (cells moved up to 133.2 um) took setup from -97.7 to -1,442.0 ps; -12.0 ps left in the stage's report | cts-7, Top routability | 8a0e5ba |
-| Top clock tree | port registers within 45 ps of their mean | tree-12: registers at 795.6 ps (median) and 937.2 ps (90th percentile), slice clk pins 537.4 ps for 265.4 ps of slice insertion, top registers 809.9 ps; tree-11: 1,026.7 and 1,055.6 ps, slice clk pins 768.1 ps; port registers not measured | tree-12, tree-11, Top routability | 8a0e5ba |
+| Setup, top, after the clock tree | slack >= 0 | -103.6 ps over 6 endpoints after setup repair (cts-9: large clock gates split, the builder's insertion delay on, late branches moved up, port gate enables copied at the pins; every write port gate enable met), -1,695.3 ps once its hold buffers were legalized; after wire repair -349.1 ps (tree-14) and -309.1 ps (tree-15); -161.0 ps with the insertion delay off (tree-12) | cts-9, cts-8, tree-14, tree-15, Top routability | 9e50f42 |
+| Hold, top | slack >= 0 | cts-9: -187.7 ps over 3,532 endpoints after the tree (write-out arbiter registers, scan inputs and the read return data inputs most), met but for -30.5 ps by 8,269 hold buffers, whose legalization (cells moved up to 174.7 um) broke setup; cts-8: 7,757 buffers; cts-7: 17,096 | cts-9, cts-8, cts-7, Top routability | 9e50f42 |
+| Top clock tree | port registers within 45 ps of their mean | tree-16: core clock registers at 847.6, 867.3 and 885.1 ps (10th percentile, median, 90th), 98.5% within 45 ps of the median, none more than 45 ps late, 216 more than 45 ps early; every fabric register within 45 ps (tree-14); slice clk pins 593.2 ps for 265.4 ps of slice insertion, top registers 865.7 ps; port registers not measured apart | tree-16, tree-14, Top routability | 9e50f42 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
