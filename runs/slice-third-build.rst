@@ -228,3 +228,57 @@ of 2,295 to 2,296 flops, 9,183 scan flops), and so did ``check_floorplan`` and `
 The floorplan check's routing layer test had never met a routed database and stopped with a Tcl
 error on this one; it now reads each wire path by path, passes here, and fails on 2,524 nets when
 M5 is expected in place of M6.
+
+Final stage routed again from new global routes (``final-7``)
+-------------------------------------------------------------
+
+Two differences between the flow's session and sign-off were read on swaps-1 before this run.
+Sign-off times each corner alone, so an input's earliest change counts from the register nearest
+that corner's own mean clock arrival; the flow's session loads both corners and the SDC took the
+one register nearest both means, ``u_tracker/dir[12][0]``, clocked 10.5 ps at SS (6.1 ps at FF)
+after the register that SS alone takes. ``sq_cpl_grant``'s hold read +6.4 ps in the flow and
+-3.4 ps in signoff-s1 for that reason. The final stage now lowers each referenced input's earliest
+change by that gap, less its 6 ps hold margin but 1 ps, for its repair, and restores it after: an
+input needs no margin for flat timing, since the slice's view carries its hold requirement to the
+top's repair. With the whole gap and the margin, a harness of the stage put 446 hold buffers at
+the input edge, and global routing was still in overflow after 34 extra rounds (route-11 needed 4);
+with the margin at 10 ps it put 714.
+
+The gather's select net, whose pins stood over the slew limit in signoff-s1, is one BUFx10 with 94
+loads over 34 by 26 um (82 fF); the routing stage's parasitics read it 330.6 ps at the far loads,
+as sign-off did at FF. A buffer or inverter whose net has a pin within 20 ps of the limit now gets
+a twin on its own input, which takes the half of the loads farthest from it.
+
+After such an ECO the stage removed every signal wire and, in the first version, ended the
+incremental global routing, which had not finished after 15 minutes for 903 changed nets; the
+whole slice takes about a minute. Global routing now runs again in full with the global stage's
+layers and adjustments, which routing.tcl now holds for both stages.
+
+``final-7`` ran the stage through make on route-11 at 12 threads:
+
+=================================== ==========================================================
+Step                                Figure (flow, route-11's extracted parasitics)
+=================================== ==========================================================
+before repair                       setup +6.0 ps, hold -9.2 ps
+input references                    686 earliest changes lowered by 5.5 ps (SS gap 10.5 ps)
+threshold swaps                     507 slower for hold, 2 faster for slew; hold -0.4 ps
+load splits                         3 nets (312.3, 304.5 and 330.6 ps at their farthest pins)
+hold repair                         132 buffers for 126 endpoints
+changed                             135 cells, 275 nets; 42,012 wires removed
+global routing                      5 extra rounds, no overflow
+detailed routing                    19,509, 3,796, 3,070, 263, 75, 47, 12, 3, 3, 0 violations
+                                    after each round; 4 h 13 min 36 s; no antenna violation
+after routing and extraction        setup -37.8 ps, TNS -1,087.6 ps; hold -4.4 ps;
+                                    77 pins over the slew limit, worst 352.3 ps
+=================================== ==========================================================
+
+The slice was routed clean, but not to route-11's timing. The worst path ends behind
+``u_emit_buffer/wire6329``, a BUFx16f with 75 loads (65.2 fF) whose far pin's slew costs the next
+gate 195 ps; the 77 pins over the slew limit sit on the gather's and the emit buffer's select
+nets, all behind large buffers that the global stage's repair had sized against route-11's own
+global routes (with 20% of slew in hand). New global routes made those nets longer, and nothing
+after them repairs them. Keeping route-11's global routes for every net that the ECO did not
+change, as the stage did before final-6, keeps the wires that the repair was made for. The
+DRT-1231 stops of final-1 to final-6 came with the routed wires kept; removing every wire while
+keeping the global routes of the unchanged nets has not been tried here, and is the next version
+of the stage.
