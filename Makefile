@@ -75,7 +75,7 @@ $(eval $(call stage,$(SLICE),placed,$(SLICE)/global.odb,flow/detail.tcl,$(SLICE_
 
 $(eval $(call stage,$(SLICE),tree,$(SLICE)/placed.odb,flow/tree.tcl,$(SLICE_SDC)))
 $(eval $(call stage,$(SLICE),cts,$(SLICE)/tree.odb,flow/cts.tcl,$(SLICE_SDC)))
-$(eval $(call stage,$(SLICE),groute,$(SLICE)/cts.odb,flow/groute.tcl,$(SLICE_SDC)))
+$(eval $(call stage,$(SLICE),groute,$(SLICE)/cts.odb,flow/groute.tcl,flow/routing.tcl $(SLICE_SDC)))
 $(eval $(call stage,$(SLICE),routed,$(SLICE)/groute.odb,flow/route.tcl,flow/routing.tcl $(SLICE_SDC)))
 $(eval $(call stage,$(SLICE),final,$(SLICE)/routed.odb,flow/final.tcl,flow/eco.tcl flow/routing.tcl $(SLICE_SDC)))
 
@@ -165,7 +165,7 @@ $(eval $(call stage,$(TOP),placed,$(TOP)/ports.odb,flow/detail.tcl,$(TOP_SDC) $(
 
 $(eval $(call stage,$(TOP),tree,$(TOP)/placed.odb,flow/alterf_rce/tree.tcl,flow/tree.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),cts,$(TOP)/tree.odb,flow/cts.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
-$(eval $(call stage,$(TOP),groute,$(TOP)/cts.odb,flow/groute.tcl,$(TOP_SDC) $(TOP_BLOCKS)))
+$(eval $(call stage,$(TOP),groute,$(TOP)/cts.odb,flow/groute.tcl,flow/routing.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),routed,$(TOP)/groute.odb,flow/route.tcl,flow/routing.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 $(eval $(call stage,$(TOP),final,$(TOP)/routed.odb,flow/final.tcl,flow/eco.tcl flow/routing.tcl $(TOP_SDC) $(TOP_BLOCKS)))
 

@@ -229,7 +229,8 @@ set cells_before [cell_states]
 set pins_before [net_pins]
 
 # REPAIR
-# Unchanged cells stay where they are; only new and resized cells move
+# Unchanged cells stay where they are; only new and resized cells move (below, around the
+# detailed placement)
 
 # Every output port that switches gets a buffer of its own beside its pin, where the tree
 # stage's scan reorder joined a chain's last flop to the port's net
@@ -283,7 +284,7 @@ proc split_loads {limit margin} {
       }
     }
     if {$worst < $limit - $margin} continue
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal]} {
         set input $iterm
@@ -380,7 +381,9 @@ foreach net [[ord::get_db_block] getNets] {
 puts "eco: $changed cells and $nets nets changed, $destroyed wires removed"
 # The global routes are made again in full, as in the global routing stage: incrementally, for
 # the 903 nets that the ECO changed on route-11, the router had not ended after 15 minutes, where
-# the whole slice takes about a minute
+# the whole slice takes about a minute. final-7 routed clean this way (4 h 14 min), but the new
+# global routes lengthened the select nets that the global stage had repaired against its own:
+# setup -37.8 ps and 77 pins over the slew limit, where route-11 had +6.0 ps and two nets over.
 global_routing_layers
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose

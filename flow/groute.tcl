@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/routing.tcl
 
 set_wire_rc -clock -layer M5
 
