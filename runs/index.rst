@@ -133,6 +133,8 @@ Function runs (``signoff run --only``), with the figures that they printed:
    check-g7, rce_slice, "check_floorplan and check_vt on groute-7 (make check-slice CHECK_STAGE=groute)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,541 cells", "Slice ECO, RTL comparison and grid"
    scan-2, rce_slice, "scripts/scan_shift.sh on swaps-1's final netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, 65 s", "Slice ECO, RTL comparison and grid"
    check-s1, rce_slice, "check_floorplan and check_vt on swaps-1 (make check-slice CHECK_STAGE=final), after the routing layer check was mended", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk, signals on M1 to M6; SLVT 16.3% of 41,541 cells; with M5 expected the check fails on 2,524 nets", "Slice ECO, RTL comparison and grid"
+   scan-3, rce_slice, "scripts/scan_shift.sh on final-7's netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, build 63 s", "Slice ECO, RTL comparison and grid"
+   check-s2, rce_slice, "check_floorplan and check_vt on final-7 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,676 cells", "Slice ECO, RTL comparison and grid"
    check-t15, alterf_rce, "check_floorplan and check_vt on place-15 (make check-top, TOP at top-15's folder)", PASS, "670.788 x 419.310 um (1.600:1), 64.6%, 8 slices, spine 148.4 um, keep-out centred at 402.5, 167.7 um, four chains; SLVT 15.0% of 79,375 cells", Top routability
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 

@@ -41,7 +41,7 @@ proc clock_tree_synthesis {args} {
 # LARGE GATES
 # A gate with hundreds of registers along the spine or the south strip gets a deep branch: in
 # tree-12 the return queue's and the write-out arbiter's gates (519 to 551 registers each,
-# spread over up to 230 um) clocked their registers 170 to 260 ps after the free registers'
+# spread over up to 230 um) clocked their registers 172 to 257 ps after the free registers'
 # median, and with the builder's insertion delay (tree-11) those gates switched so early that
 # their enables missed by up to 321 ps. A gate with more registers than the limit is split
 # into copies on its clock and enable nets, one for each run of registers along the longer
