@@ -123,6 +123,11 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 	  >$*/logs/picture_routed.log 2>&1
 	convert $*/routed_full.png -colors 48 -strip PNG8:$@
 
+%/final.png: %/final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen ROUTED=1 INPUT=$< PICTURE=$*/final_full.png openroad -no_init -no_splash -exit flow/picture.tcl \
+	  >$*/logs/picture_final.log 2>&1
+	convert $*/final_full.png -colors 48 -strip PNG8:$@
+
 # ---------------------------------------------------------------------------
 # TOP
 TOP := build/alterf_rce

@@ -272,6 +272,9 @@ after routing and extraction        setup -37.8 ps, TNS -1,087.6 ps; hold -4.4 p
                                     77 pins over the slew limit, worst 352.3 ps
 =================================== ==========================================================
 
+.. image:: rce_slice-final-final7.png
+   :alt: final-7: the slice routed again after its ECO, the source SRAMs at the west and east edges
+
 The slice was routed clean, but not to route-11's timing. The worst path ends behind
 ``u_emit_buffer/wire6329``, a BUFx16f with 75 loads (65.2 fF) whose far pin's slew costs the next
 gate 195 ps; the 77 pins over the slew limit sit on the gather's and the emit buffer's select
