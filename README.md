@@ -17,15 +17,17 @@ frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 vio
 for slew, no new routing) it has a GDS, views and a full sign-off run (signoff-s1): 26 checks
 pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and power; setup is met
 (+0.9 ps), and hold (-3.4 ps at SS on 53 input endpoints, -0.4 ps at FF on 2) and the slew limit
-(five gather select pins at SS, 326.0 ps) stand in `signoff/pending`. The final stage's 15 hold
-buffers need the slice routed again: its ECO routing with the routed wires kept stopped twice on
-DRT-1231 (final-6), so the stage now routes from the global routes after such an ECO, which has
-not yet run. The top with both port queues was placed at +0.3 ps (top-15). Its tree stage now splits
-the large clock gates and lets the tree builder balance the gated branches (98.5% of the core
-registers within 45 ps of their median, tree-16), and its ports stage copies the port gates'
-enable logic beside them: after setup repair it missed by 103.6 ps over 6 endpoints (cts-9), but
-its 8,269 hold buffers, once legalized, broke setup again (-1,695.3 ps). The top has not been
-routed.
+(five gather select pins at SS, 326.0 ps) were its misses. The final stage through make
+(final-7) times the inputs against each corner's own reference and routes the slice again after
+its ECO: clean in 4 h 14 min, with hold met at SS (signoff-s2), but new global routes lengthened
+the select nets that the global stage had repaired, so setup missed by 37.8 ps and 72 pins broke
+the slew limit; those misses stand in `signoff/pending`. The stage's next version keeps the
+global routes of the nets that its ECO does not change. The top with both port queues was
+placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
+builder balance the gated branches (98.5% of the core registers within 45 ps of their median,
+tree-16), and its ports stage copies the port gates' enable logic beside them: after setup repair
+it missed by 103.6 ps over 6 endpoints (cts-9), but its 8,269 hold buffers, once legalized,
+broke setup again (-1,695.3 ps). The top has not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
@@ -42,9 +44,10 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +0.9 ps in both modes at every corner in sign-off on the slice of the frozen RTL with its final stage's threshold swaps (swaps-1, route-11's wires); route-11 before the swaps had +0.2 ps (rtl-r11) | signoff-s1, rtl-r11 | 35cc2b7, 9151116 |
-| Hold, slice | slack >= 0 | -3.4 ps at SS on 53 endpoints (inputs against the reference register's clock, worst sq_cpl_grant), -1.5 ps at TT on 1, -0.4 ps at FF on 2 on swaps-1 (signoff-s1); before the swaps -9.2 ps at FF on 38 (rtl-r11). The final stage's 15 hold buffers are not yet routed (final-6) | signoff-s1, final-6, Slice ECO, RTL comparison and grid | 35cc2b7 |
-| Slew, slice | Liberty's limits | 5 pins over 320 ps at SS (worst 326.0 ps), 6 at FF (330.6 ps), all on the gather's select nets, on swaps-1 (signoff-s1); 9 pins, worst 334.6 ps, before the swaps (rtl-r11) | signoff-s1, rtl-r11 | 35cc2b7 |
+| Setup, slice | slack >= 0 | +0.9 ps in both modes at every corner on the slice of the frozen RTL with its final stage's threshold swaps alone (swaps-1, route-11's wires; signoff-s1); -37.8 ps at SS on 66 endpoints once the final stage routed it again from new global routes (final-7, signoff-s2) | signoff-s1, signoff-s2, Slice ECO, RTL comparison and grid | 35cc2b7, 069e60a |
+| Hold, slice | slack >= 0 | final-7 (signoff-s2): met at SS and TT, -4.4 ps at FF on 11 scan inputs, after the final stage timed inputs against each corner's own reference; swaps-1 (signoff-s1): -3.4 ps at SS on 53 inputs, -1.5 ps at TT on 1, -0.4 ps at FF on 2 | signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 069e60a, 35cc2b7 |
+| Slew, slice | Liberty's limits | swaps-1: 5 pins over 320 ps at SS (worst 326.0 ps), 6 at FF (330.6 ps), on the gather's select nets (signoff-s1); final-7: 72 at SS (361.9 ps), 57 at FF (388.6 ps), on the gather's and the emit buffer's select nets, lengthened by new global routes (signoff-s2) | signoff-s1, signoff-s2 | 35cc2b7, 069e60a |
+| Port register skew, slice | within 45.45 ps of the port registers' mean | passed on swaps-1 (signoff-s1); 45.468 ps at SS on final-7, u_readin/stage_valid at 329.7 ps against a mean of 284.3 ps, 1 of 1,476 port registers (signoff-s2) | signoff-s1, signoff-s2 | 35cc2b7, 069e60a |
 | DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on swaps-1 (signoff-s1) | signoff-s1 | 35cc2b7 |
 | RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
 | Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
@@ -65,11 +68,10 @@ commit is the one that holds the run's inputs.
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
 | Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
-Open: the slice's final stage with its 15 hold buffers and the gather's select slew, routed
-from the global routes (about 3.5 h), then views from the final layout and a full sign-off run;
-the top's clock tree (late gated branches, the write port's gates along the south strip, the
-swap unit's port gate), its repair, routing, final stage and sign-off; IR and power of the top;
-flat timing and power on both levels' final netlists.
+Open: the slice's final stage with the global routes of its unchanged nets kept, then a full
+sign-off run of that layout; the top's tree (branches moved up no further than the window, input
+port registers ahead of the mean) and room for its hold buffers, then its routing, final stage
+and sign-off; IR and power of the top; flat timing and power on both levels' final netlists.
 
 ## Using the repository
 
