@@ -55,6 +55,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    swaps-1, rce_slice, "route-11 with the final stage's swaps alone (266 hold, 2 slew), refilled and extracted by a diagnostic script, 3 min", "+6.0 (flow, extracted)", 0, "-0.4 (flow, extracted)", 0, "route-11's wires", "6,658 cells (sign-off)", "Slice ECO, RTL comparison and grid"
    signoff-s1, rce_slice, "full sign-off run on swaps-1 with --record", +0.9, 0, "-3.4 (SS, 53 endpoints, inputs); -0.4 (FF, 2)", 0, "0 (drc passed)", "6,658 cells; die 20,584.6", "Slice ECO, RTL comparison and grid"
    final-7, rce_slice, "final stage on route-11 through make: inputs against each corner's reference, 507 hold and 2 slew swaps, 3 load splits, 132 hold buffers, every signal wire removed, global and detailed routing again (4 h 13 min 36 s)", -37.8, "-1,087.6", -4.4, 0, 0, "10,612; 53%", "Slice ECO, RTL comparison and grid"
+   signoff-s2, rce_slice, "full sign-off run on final-7 with --record", -37.8, "-1,088 (66 endpoints)", "-4.4 (FF, 11 scan inputs); met at SS and TT", 0, "0 (drc passed)", "6,668.1 cells; die 20,585", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability

@@ -285,3 +285,15 @@ change, as the stage did before final-6, keeps the wires that the repair was mad
 DRT-1231 stops of final-1 to final-6 came with the routed wires kept; removing every wire while
 keeping the global routes of the unchanged nets has not been tried here, and is the next version
 of the stage.
+
+Its full sign-off run (``signoff-s2``, with ``--record``) ended FAIL: 25 checks passed, among
+them drc, lvs, rtl, equiv, gatesim, ir (VDD 0.27%, VSS 0.26%), power (26.5 mW), coverage and
+mutants. Hold is met at SS and TT, so the inputs' reference gap was the cause of signoff-s1's SS
+misses; at FF 11 scan inputs miss by up to 4.4 ps. Setup misses by 37.8 ps at SS on 66
+endpoints (1.088 ns in all), and 72 pins at SS (worst 361.9 ps), 54 at TT and 57 at FF (388.6 ps)
+break the slew limit, as the flow read. ``clocks`` fails on one port register by 0.02 ps: port
+skew at SS 45.468 ps against 45.45 ps, ``u_readin/stage_valid`` at 329.7 ps against the port
+registers' mean of 284.3 ps; swaps-1, whose clock nets kept route-11's wires, passed it. On
+final-7's netlist and database the scan shift passed (``scan-3``: four chains, 9,183 scan flops)
+and so did ``check_floorplan`` and ``check_vt`` (``check-s2``: 53.4%, 1.200:1, SLVT 16.3% of
+41,676 cells). swaps-1 and signoff-s1 stay the slice's best layout and sign-off so far.
