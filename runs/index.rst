@@ -158,3 +158,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-20, both, .ci/run from a clean clone, passed, "14 min 18 s at the tree of e90d01a, with the ports and final stage changes, beside the slice's sign-off run", 
    ci-21, both, .ci/run from a clean clone, passed, "14 min 59 s at 73cacd1, with the checks in the level's own build folder, beside the top's clock-tree repair", 
    ci-22, both, .ci/run from a clean clone, passed, "14 min 58 s at 2013f0b, with the final stage's ECO changes and the top's tree changes, beside the slice's final stage", 
+   ci-23, both, .ci/run from a clean clone, passed, "14 min 56 s at 1a473bd, with the global routing stage's source line and the final picture's rule", 
