@@ -227,6 +227,15 @@ report_worst_slack -min -digits 1
 remove_fillers
 set cells_before [cell_states]
 set pins_before [net_pins]
+# The routing stage's global routes stay for every net that the repair below leaves alone: the
+# global stage sized the drivers of the long select nets against those routes, and when every
+# net was routed again globally (final-7) the new routes lengthened them (setup -37.8 ps and 77
+# pins over the slew limit, where route-11 had +6.0 ps and two nets over). The router marks the
+# nets whose cells the repair adds, resizes or moves, and plans those alone; the threshold swaps
+# above keep each cell's footprint and pins, so they come before the mark.
+global_routing_layers
+pin_access
+global_route -start_incremental
 
 # REPAIR
 # Unchanged cells stay where they are; only new and resized cells move (below, around the
@@ -346,10 +355,12 @@ global_connect
 # WIRES
 # A net whose pins changed, or whose cells moved or changed master, counts as changed. With
 # none, the swaps stand on the routed wires. Otherwise every signal wire goes and the design
-# is routed again, globally and in detail: with the routed wires kept, the router stopped each
-# time in a later round on a pin of an unchanged cell that had no access point (DRT-1231:
-# final-1, final-4, and twice in final-6, each retry another 35 minutes of first round), while
-# the full routing of the slice from its global routes (route-11) ended clean.
+# is routed again in detail from the global routes: with the routed wires kept, the router
+# stopped each time in a later round on a pin of an unchanged cell that had no access point
+# (DRT-1231: final-1, final-4, and twice in final-6, each retry another 35 minutes of first
+# round), while the full routing of the slice from its global routes (route-11) ended clean.
+# On route-11 the ECO changed 275 nets (135 cells); the incremental global route kept the
+# routes of the other 41,874 nets (a trial with the detailed router left out).
 set cells_after [cell_states]
 set pins_after [net_pins]
 set changed 0
@@ -366,6 +377,8 @@ dict for {name names} $pins_after {
 }
 if {$changed == 0 && $nets == 0} {
   puts "eco: no cell or net changed"
+  global_route -end_incremental
+  detailed_routing_layers
   fill_rows
   return
 }
@@ -379,14 +392,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "eco: $changed cells and $nets nets changed, $destroyed wires removed"
-# The global routes are made again in full, as in the global routing stage: incrementally, for
-# the 903 nets that the ECO changed on route-11, the router had not ended after 15 minutes, where
-# the whole slice takes about a minute. final-7 routed clean this way (4 h 14 min), but the new
-# global routes lengthened the select nets that the global stage had repaired against its own:
-# setup -37.8 ps and 77 pins over the slew limit, where route-11 had +6.0 ps and two nets over.
-global_routing_layers
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build/eco_congestion.rpt -verbose
+# The changed nets get new global routes; every other net keeps its own, and the detailed
+# router starts from those guides
+global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 detailed_routing_layers
 
 # ROUTING
