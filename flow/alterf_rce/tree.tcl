@@ -340,6 +340,78 @@ proc advance_late_branches {flop_pins} {
   puts "tree: $moved late branches moved up the tree"
 }
 
+# INPUT PORT GATES
+# An input's earliest change counts from the register nearest the clock's mean arrival, and the
+# path from that reference has nothing in common with the capturing register's beyond the mux,
+# so hold there carries the early and late difference of the whole tree: the read return data
+# inputs missed by up to 129.4 ps at SS and 93.0 ps at FF (tree-17, 512 inputs), all captured
+# behind the return queue's port gate and its copies. Their setup budget (410 ps of the 909 ps
+# period) leaves time, so a gate whose registers are mostly input port registers takes its
+# clock from the net up its branch whose driver switches earlier by the given lead, through a
+# buffer of its own beside that driver, so that the gate's wire from there does not load the
+# tree's net, and is left out of the balance below.
+proc advance_input_gates {root lead slice_gates} {
+  set block [ord::get_db_block]
+  set inputs [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    foreach bterm [[root_net [$data getNet]] getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        dict set inputs [string map {\\ {}} [$inst getName]]/CLK 1
+      }
+    }
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $slice_gates} continue
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL" || [root_net [$clock getNet]] ne $root} continue
+    set registers [registers_below [[$inst findITerm GCLK] getNet]]
+    set count 0
+    foreach name $registers {
+      if {[dict exists $inputs $name]} {
+        incr count
+      }
+    }
+    if {![llength $registers] || 2 * $count < [llength $registers]} continue
+    # The tap buffer's own delay comes off the time wanted
+    set wanted [expr {[get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise] - $lead - 25.0}]
+    set best ""
+    set net [$clock getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper [$net getFirstOutput]
+      if {$upper eq "NULL"} break
+      set time [get_property [get_pins [string map {\\ {}} [[$upper getInst] getName]]/[[$upper getMTerm] getName]] arrival_max_rise]
+      if {$best eq "" || abs($time - $wanted) < abs([lindex $best 1] - $wanted)} {
+        set best [list $net $time]
+      }
+      if {$time < $wanted} break
+    }
+    if {$best eq ""} continue
+    set tap [lindex $best 0]
+    lassign [[$tap getFirstOutput] getAvgXY] found x y
+    set name "input_gate_tap_[llength $moved]"
+    set buffer [new_buffer $name BUFx12f_ASAP7_75t_L $x $y]
+    set wire [odb::dbNet_create $block "${name}_net"]
+    $wire setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $wire
+    $clock disconnect
+    $clock connect $wire
+    lappend moved $inst
+    puts [format "tree: %s (%d of %d registers on inputs) clocked from %s, %.1f ps, for %.1f ps" \
+      [$inst getName] $count [llength $registers] [[lindex $best 0] getName] [lindex $best 1] $wanted]
+  }
+  estimate_parasitics -placement
+  puts "tree: [llength $moved] input port gates clocked ahead"
+  return $moved
+}
+
 # GATED BRANCHES
 # The builder leaves some gated branches early: 72 of 237 gates had their registers more than
 # 30 ps ahead of the free registers' median of 895 ps (tree-8), among them the write and read
@@ -349,11 +421,11 @@ proc advance_late_branches {flop_pins} {
 # free tree, gains the same time (top-12 put 412 buffers of about 18 ps behind 237 gates, whose
 # enables then missed by up to 326 ps). A first version aimed at the mean of all the
 # registers, which rose with each delay and left more branches behind in each pass.
-proc balance_gated_branches {root flop_pins slice_gates} {
+proc balance_gated_branches {root flop_pins slice_gates {keep {}}} {
   set block [ord::get_db_block]
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $slice_gates} {
+    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $slice_gates && $inst ni $keep} {
       lappend gates $inst
     }
   }
@@ -516,7 +588,9 @@ proc slice_clock_branches {slice_clocks} {
   }
   puts "tree: [llength $flop_pins] of [dict size $below] registers below the root found in timing"
   advance_late_branches $flop_pins
-  balance_gated_branches $root $flop_pins [lmap entry $gates {lindex $entry 0}]
+  set slice_gates [lmap entry $gates {lindex $entry 0}]
+  set early [advance_input_gates $root 170.0 $slice_gates]
+  balance_gated_branches $root $flop_pins $slice_gates $early
   set root_loads {}
   set gate_names [lmap entry $gates {[lindex $entry 0] getName}]
   foreach iterm [$root getITerms] {
