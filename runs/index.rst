@@ -77,6 +77,14 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-9, alterf_rce, "clock-tree repair of tree-16: setup repair, then 8,269 hold buffers, legalization up to 174.7 um", "-1,695.3 after hold repair (-103.6 over 6 endpoints after setup repair)", "-221,546.8", "-30.5 (from -187.7 over 3,532 endpoints)", not run, not run, "181,978 with slices; 65%", Top routability
    tree-17, alterf_rce, "as tree-16 with a 45 ps threshold and no net earlier than wanted (trial, not kept)", not run, not run, "3,282 FF and 2,522 SS endpoints under 4 ps before repair", not run, not run, "core 846.7 / 871.6 / 887.5 ps, 97.3% within 45 ps; 343 early, 70 late", Top routability
    tree-18, alterf_rce, "as tree-16, a branch moved one net up in each of four passes (trial, not kept)", not run, not run, not run, not run, not run, "core 843.6 / 862.7 / 885.7 ps, 98.0% within 45 ps; 300 early, 3 late; 360 branches moved", Top routability
+   tree-19, alterf_rce, "as tree-16, each of 273 gates moved onto the nearest net of the registers' tree that switched with it (trial, not kept)", not run, not run, "-184.8 at SS before repair; 3,401 FF and 2,445 SS endpoints under 4 ps", not run, not run, "core 880.8 / 949.0 / 1,008.6 ps, 53.6% within 45 ps; a gate 280.9 um from its net's driver", Top routability
+   tree-20, alterf_rce, "builder without insertion delay, late gates moved up their own branches, 499 moves (trial, not kept)", not run, not run, "-540.4 at SS before repair; 5,167 FF and 3,229 SS endpoints under 4 ps", not run, not run, "core 729.6 / 783.5 / 955.3 ps, 55.3% within 45 ps", Top routability
+   tree-21, alterf_rce, "builder without insertion delay, free leaf nets behind 3,488 delay buffers (trial, not kept)", not run, not run, "-144.9 at SS before repair; 3,351 FF and 1,345 SS endpoints under 4 ps", not run, not run, "core 833.7 / 858.0 / 884.7 ps, 95.4% within 45 ps; fabric 83.1%", Top routability
+   cts-10, alterf_rce, "clock-tree repair of tree-21 (trial): 9,010 hold buffers, legalization up to 175.1 um", "-1,933.2 after hold repair (-72.6 over 6 endpoints after setup repair)", "-331,327.2", "+1.4 (from 3,469 endpoints)", not run, not run, not run, Top routability
+   tree-23, alterf_rce, "as tree-16, the return queue's port gate and its four copies clocked 170 ps ahead from nets up their branch (trial)", not run, not run, "-189.5 at SS before repair; 3,817 FF and 3,249 SS endpoints under 4 ps", not run, not run, "core 842.1 / 865.6 / 884.9 ps, 95.1% within 45 ps", Top routability
+   cts-11, alterf_rce, "clock-tree repair of tree-23 (trial): 7,334 hold buffers, legalization up to 175.0 um", "-1,137.6 after hold repair (-94.9 over 6 endpoints after setup repair)", "-241,706.8", "-6.4 (from 3,867 endpoints)", not run, not run, not run, Top routability
+   tree-24, alterf_rce, "as tree-23, each moved gate behind a BUFx12f of its own beside the tree's net (the stage's script)", not run, not run, "-189.5 at SS before repair; 3,866 FF and 3,373 SS endpoints under 4 ps", not run, not run, "core 842.1 / 866.0 / 885.3 ps, 95.1% within 45 ps", Top routability
+   cts-12, alterf_rce, "clock-tree repair of tree-24: 6,906 hold buffers, legalization up to 173.9 um", "-1,163.5 after hold repair (-64.8 over 7 endpoints after setup repair)", "-210,553.6", "-28.7 (from 4,174 endpoints)", not run, not run, not run, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability

@@ -25,9 +25,11 @@ the slew limit; those misses stand in `signoff/pending`. The stage's next versio
 global routes of the nets that its ECO does not change. The top with both port queues was
 placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
 builder balance the gated branches (98.5% of the core registers within 45 ps of their median,
-tree-16), and its ports stage copies the port gates' enable logic beside them: after setup repair
-it missed by 103.6 ps over 6 endpoints (cts-9), but its 8,269 hold buffers, once legalized,
-broke setup again (-1,695.3 ps). The top has not been routed.
+tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
+read return inputs are clocked ahead: after setup repair it missed by 64.8 ps over 7 endpoints
+(cts-12), but its 6,906 hold buffers, once legalized, broke setup again (-1,163.5 ps). Most of
+its hold misses lie between the builder's two trees, which part at the clock mux. The top has
+not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
@@ -51,9 +53,9 @@ commit is the one that holds the run's inputs.
 | DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on swaps-1 (signoff-s1) | signoff-s1 | 35cc2b7 |
 | RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
 | Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
-| Setup, top, after the clock tree | slack >= 0 | -103.6 ps over 6 endpoints after setup repair (cts-9: large clock gates split, the builder's insertion delay on, late branches moved up, port gate enables copied at the pins; every write port gate enable met), -1,695.3 ps once its hold buffers were legalized; after wire repair -349.1 ps (tree-14) and -309.1 ps (tree-15); -161.0 ps with the insertion delay off (tree-12) | cts-9, cts-8, tree-14, tree-15, Top routability | 9e50f42 |
-| Hold, top | slack >= 0 | cts-9: -187.7 ps over 3,532 endpoints after the tree (write-out arbiter registers, scan inputs and the read return data inputs most), met but for -30.5 ps by 8,269 hold buffers, whose legalization (cells moved up to 174.7 um) broke setup; cts-8: 7,757 buffers; cts-7: 17,096 | cts-9, cts-8, cts-7, Top routability | 9e50f42 |
-| Top clock tree | port registers within 45 ps of their mean | tree-16: core clock registers at 847.6, 867.3 and 885.1 ps (10th percentile, median, 90th), 98.5% within 45 ps of the median, none more than 45 ps late, 216 more than 45 ps early; every fabric register within 45 ps (tree-14); slice clk pins 593.2 ps for 265.4 ps of slice insertion, top registers 865.7 ps; port registers not measured apart | tree-16, tree-14, Top routability | 9e50f42 |
+| Setup, top, after the clock tree | slack >= 0 | -64.8 ps over 7 endpoints after setup repair (cts-12: the read return inputs' gates clocked 170 ps ahead), -1,163.5 ps once its 6,906 hold buffers were legalized; cts-9 (before that change): -103.6 ps over 6 endpoints, -1,695.3 ps after its hold buffers; after wire repair -349.1 ps (tree-14) and -309.1 ps (tree-15) | cts-12, cts-9, tree-14, tree-15, Top routability | 66e9b53 |
+| Hold, top | slack >= 0 | cts-12: 4,174 endpoints under repair after the tree, brought to +3.2 ps (4 ps of margin asked) by 6,906 hold buffers, -28.7 ps after their legalization (cells moved up to 173.9 um), which broke setup; cts-9: 8,269 buffers for 3,532 endpoints from -187.7 ps. Most misses lie between the builder's registers' tree and its gates' tree, which part at the clock mux (the write-out arbiter and the scan chains through it); free leaves behind delay buffers cut the SS misses (tree-21) but not the FF ones nor the buffers (cts-10: 9,010) | cts-12, cts-10, cts-9, tree-21, Top routability | 66e9b53 |
+| Top clock tree | port registers within 45 ps of their mean | tree-24: core clock registers at 842.1, 866.0 and 885.3 ps (10th percentile, median, 90th), 95.1% within 45 ps of the median, the read return inputs' gated registers 64 to 184 ps ahead by design; tree-16: 98.5% within 45 ps; every fabric register within 45 ps (tree-14); slice clk pins 593.2 ps for 265.4 ps of slice insertion, top registers 865.7 ps (tree-16); port registers not measured apart | tree-24, tree-16, tree-14, Top routability | 66e9b53 |
 | Page rate, mixed workload | <= 72 cycles a page | 67.78 (`+test=workload`, sign-off seed, with the merge by column) | mutants-5 | d321165 |
 | Page rate, all 2 KB pages | <= 72 cycles a page | 67.33 (sign-off seed); 67.25 to 68.08 over seeds 1 to 10 before the swap unit change | mutants-4, All-2 KB page rate | 9f32f96 |
 | Line rate | <= 8 cycles a line | 8.00 (`+test=lines`) | ci-2 | d0fa35d |
