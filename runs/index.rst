@@ -56,6 +56,9 @@ estimated from placement. A figure that the run did not produce is marked "not r
    signoff-s1, rce_slice, "full sign-off run on swaps-1 with --record", +0.9, 0, "-3.4 (SS, 53 endpoints, inputs); -0.4 (FF, 2)", 0, "0 (drc passed)", "6,658 cells; die 20,584.6", "Slice ECO, RTL comparison and grid"
    final-7, rce_slice, "final stage on route-11 through make: inputs against each corner's reference, 507 hold and 2 slew swaps, 3 load splits, 132 hold buffers, every signal wire removed, global and detailed routing again (4 h 13 min 36 s)", -37.8, "-1,087.6", -4.4, 0, 0, "10,612; 53%", "Slice ECO, RTL comparison and grid"
    signoff-s2, rce_slice, "full sign-off run on final-7 with --record", -37.8, "-1,088 (66 endpoints)", "-4.4 (FF, 11 scan inputs); met at SS and TT", 0, "0 (drc passed)", "6,668.1 cells; die 20,585", "Slice ECO, RTL comparison and grid"
+   eco-trial-1, rce_slice, "the final stage's ECO on route-11 with incremental global routing and the detailed router left out (trial)", +6.0 before the ECO, not run, -0.4 after the swaps, "global routes kept for 41,874 nets, 138 changed, 135 added", not run, not run, "Slice ECO, RTL comparison and grid"
+   final-8, rce_slice, "final stage on route-11 through make, as final-7 but with the global routes of the 41,874 unchanged nets kept (3 h 38 min of detailed routing)", +7.9, 0, +0.4, 0, 0, "10,612; 53%", "Slice ECO, RTL comparison and grid"
+   signoff-s3, rce_slice, "full sign-off run on final-8 with --record", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
@@ -144,6 +147,8 @@ Function runs (``signoff run --only``), with the figures that they printed:
    check-s1, rce_slice, "check_floorplan and check_vt on swaps-1 (make check-slice CHECK_STAGE=final), after the routing layer check was mended", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk, signals on M1 to M6; SLVT 16.3% of 41,541 cells; with M5 expected the check fails on 2,524 nets", "Slice ECO, RTL comparison and grid"
    scan-3, rce_slice, "scripts/scan_shift.sh on final-7's netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, build 63 s", "Slice ECO, RTL comparison and grid"
    check-s2, rce_slice, "check_floorplan and check_vt on final-7 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,676 cells", "Slice ECO, RTL comparison and grid"
+   scan-4, rce_slice, "scripts/scan_shift.sh on final-8's netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, build 53 s", "Slice ECO, RTL comparison and grid"
+   check-s3, rce_slice, "check_floorplan and check_vt on final-8 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,676 cells", "Slice ECO, RTL comparison and grid"
    check-t15, alterf_rce, "check_floorplan and check_vt on place-15 (make check-top, TOP at top-15's folder)", PASS, "670.788 x 419.310 um (1.600:1), 64.6%, 8 slices, spine 148.4 um, keep-out centred at 402.5, 167.7 um, four chains; SLVT 15.0% of 79,375 cells", Top routability
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 

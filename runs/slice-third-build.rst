@@ -283,8 +283,7 @@ global routes (with 20% of slew in hand). New global routes made those nets long
 after them repairs them. Keeping route-11's global routes for every net that the ECO did not
 change, as the stage did before final-6, keeps the wires that the repair was made for. The
 DRT-1231 stops of final-1 to final-6 came with the routed wires kept; removing every wire while
-keeping the global routes of the unchanged nets has not been tried here, and is the next version
-of the stage.
+keeping the global routes of the unchanged nets was tried next (final-8, below).
 
 Its full sign-off run (``signoff-s2``, with ``--record``) ended FAIL: 25 checks passed, among
 them drc, lvs, rtl, equiv, gatesim, ir (VDD 0.27%, VSS 0.26%), power (26.5 mW), coverage and
@@ -297,3 +296,56 @@ registers' mean of 284.3 ps; swaps-1, whose clock nets kept route-11's wires, pa
 final-7's netlist and database the scan shift passed (``scan-3``: four chains, 9,183 scan flops)
 and so did ``check_floorplan`` and ``check_vt`` (``check-s2``: 53.4%, 1.200:1, SLVT 16.3% of
 41,676 cells). swaps-1 and signoff-s1 stay the slice's best layout and sign-off so far.
+
+Final stage with the unchanged nets' global routes kept (final-8)
+-----------------------------------------------------------------
+
+The final stage now marks the nets that its ECO changes and plans only those again: after the
+threshold swaps, which keep each cell's footprint and pins, the global router starts its
+incremental mode with the global stage's layer settings; the ECO's cells and nets are added;
+every signal wire is removed as before (with routed wires kept, the detailed router had stopped
+on DRT-1231 in final-1 to final-6); and the incremental global route plans the changed nets
+alone, so that every other net is routed in detail from route-11's own global routes, against
+which the global stage had sized the long select nets' drivers. A trial of the stage with the
+detailed router left out, on route-11, kept the global routes of 41,874 nets, changed those of
+138 and added 135 (9 nets had none before either).
+
+``final-8`` ran the stage through make on route-11, as final-7 did, in a build folder of its
+own:
+
+=================================== ==========================================================
+Step                                Figure (flow, route-11's extracted parasitics)
+=================================== ==========================================================
+ECO                                 as final-7: 686 earliest input changes lowered, 507 hold
+                                    and 2 slew swaps, 3 load splits, 132 hold buffers; 135
+                                    cells and 275 nets changed, 42,012 wires removed
+global routing                      incremental, the 275 changed nets
+detailed routing                    19,712, 3,887, 3,055, 169, 18, 16, 16, 0 violations after
+                                    each round; 3 h 38 min; no antenna violation
+after routing and extraction        setup +7.9 ps, TNS 0; hold +0.4 ps; 10 pins over the slew
+                                    limit, worst 348.4 ps
+=================================== ==========================================================
+
+.. image:: rce_slice-final-final8.png
+   :alt: final-8: the slice routed again after its ECO from route-11's global routes, the source SRAMs at the west and east edges
+
+Setup came back to route-11's figure (+6.0 ps before the ECO) and the select nets kept their
+repaired routes. The ten pins over the slew limit are one net, ``emit_word_hot[6]``, which
+feeds the gather's select buffer ``place1967``: the load split put the twin buffer
+``split_buffer_0`` (BUFx6f) on that buffer's input net, whose driver, an INVx1 (RVT) with two
+other BUFx6f and six gates on it, was not sized for it (342.7 ps at its own output, 348.4 ps at
+the twin's input). The split takes loads off the buffer but adds a buffer's input to the net
+above it, and the slew swaps run before it; the net's driver is to be sized after the split.
+
+Its full sign-off run (``signoff-s3``, with ``--record``) ended FAIL only on two pending rows
+that no longer applied: setup and hold are met in both modes at every corner (setup +0.7 ps at
+SS, the worst the output ``sq_buf_abort[0]``; hold +1.7 ps at SS, +4.2 ps at TT and +0.4 ps at
+FF, the worst an SRAM write data input), and ``clocks`` passed, port skew included (final-7 had
+missed it by 0.02 ps on ``u_readin/stage_valid``, whose clock net was routed again from new
+global routes). 25 checks passed, among them drc (45 of 224 windows), lvs, rtl (5 of 28,802
+compare points on 20,000 random cycles), equiv, gatesim, ir (VDD 0.27%, VSS 0.26%, ideal
+supplies on the M6 pins), power (26.5 mW), coverage and mutants; ``electrical`` is open on the
+ten slew pins above. The slack and clocks rows were removed from ``signoff/pending`` and the
+run was made again in full (``signoff-s4``). On final-8's netlist and database the scan shift
+passed (``scan-4``: four chains, 9,183 scan flops) and so did ``check_floorplan`` and
+``check_vt`` (``check-s3``: 53.4%, 1.200:1, SLVT 16.3% of 41,676 cells).

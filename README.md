@@ -17,13 +17,13 @@ frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 vio
 for slew, no new routing) it has a GDS, views and a full sign-off run (signoff-s1): 26 checks
 pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and power; setup is met
 (+0.9 ps), and hold (-3.4 ps at SS on 53 input endpoints, -0.4 ps at FF on 2) and the slew limit
-(five gather select pins at SS, 326.0 ps) were its misses. The final stage through make
-(final-7) times the inputs against each corner's own reference and routes the slice again after
-its ECO: clean in 4 h 14 min, with hold met at SS (signoff-s2), but new global routes lengthened
-the select nets that the global stage had repaired, so setup missed by 37.8 ps and 72 pins broke
-the slew limit; those misses stand in `signoff/pending`. The stage's next version keeps the
-global routes of the nets that its ECO does not change. The top with both port queues was
-placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
+(five gather select pins at SS, 326.0 ps) were its misses. The final stage through make times
+the inputs against each corner's own reference, repairs on the routed database, keeps the global
+routes of the nets that its ECO does not change, and routes the slice again in detail (final-8,
+3 h 38 min to 0 violations). Its full sign-off run (signoff-s3) met setup (+0.7 ps) and hold
+(+0.4 ps) in both modes at every corner, and clocks, drc, lvs, rtl, ir (0.27%) and power passed;
+ten pins of one net over the slew limit at SS (348.4 ps) stand in `signoff/pending`. The top
+with both port queues was placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
 builder balance the gated branches (98.5% of the core registers within 45 ps of their median,
 tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
 read return inputs are clocked ahead: after setup repair it missed by 64.8 ps over 7 endpoints
@@ -46,12 +46,12 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +0.9 ps in both modes at every corner on the slice of the frozen RTL with its final stage's threshold swaps alone (swaps-1, route-11's wires; signoff-s1); -37.8 ps at SS on 66 endpoints once the final stage routed it again from new global routes (final-7, signoff-s2) | signoff-s1, signoff-s2, Slice ECO, RTL comparison and grid | 35cc2b7, 069e60a |
-| Hold, slice | slack >= 0 | final-7 (signoff-s2): met at SS and TT, -4.4 ps at FF on 11 scan inputs, after the final stage timed inputs against each corner's own reference; swaps-1 (signoff-s1): -3.4 ps at SS on 53 inputs, -1.5 ps at TT on 1, -0.4 ps at FF on 2 | signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 069e60a, 35cc2b7 |
-| Slew, slice | Liberty's limits | swaps-1: 5 pins over 320 ps at SS (worst 326.0 ps), 6 at FF (330.6 ps), on the gather's select nets (signoff-s1); final-7: 72 at SS (361.9 ps), 57 at FF (388.6 ps), on the gather's and the emit buffer's select nets, lengthened by new global routes (signoff-s2) | signoff-s1, signoff-s2 | 35cc2b7, 069e60a |
-| Port register skew, slice | within 45.45 ps of the port registers' mean | passed on swaps-1 (signoff-s1); 45.468 ps at SS on final-7, u_readin/stage_valid at 329.7 ps against a mean of 284.3 ps, 1 of 1,476 port registers (signoff-s2) | signoff-s1, signoff-s2 | 35cc2b7, 069e60a |
-| DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on swaps-1 (signoff-s1) | signoff-s1 | 35cc2b7 |
-| RTL comparison, slice | every register and output proved equal | passed on swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles) and on route-11 before the swaps (rtl-r11); equiv passed in both | signoff-s1, rtl-r11 | 35cc2b7 |
+| Setup, slice | slack >= 0 | +0.7 ps at SS in both modes, met at every corner, on final-8 (the final stage through make, with the global routes of the nets that its ECO leaves alone kept; signoff-s3); final-7, whose every net was planned again, missed by 37.8 ps (signoff-s2); swaps-1 +0.9 ps (signoff-s1) | signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
+| Hold, slice | slack >= 0 | final-8 (signoff-s3): +1.7 ps at SS, +4.2 ps at TT, +0.4 ps at FF in both modes, with the inputs timed against each corner's own reference; final-7 (signoff-s2): -4.4 ps at FF on 11 scan inputs; swaps-1 (signoff-s1): -3.4 ps at SS on 53 inputs | signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
+| Slew, slice | Liberty's limits | final-8: 10 pins over 320 ps at SS (worst 348.4 ps), all on the net emit_word_hot[6], whose INVx1 driver took the load split's twin buffer; TT and FF within (signoff-s3); final-7: 72 at SS (361.9 ps); swaps-1: 5 at SS (326.0 ps) | signoff-s3, signoff-s2, signoff-s1 | 0312d24, 069e60a, 35cc2b7 |
+| Port register skew, slice | within 45.45 ps of the port registers' mean | passed on final-8 (signoff-s3) and swaps-1 (signoff-s1); 45.468 ps at SS on final-7, whose clock nets were planned again (signoff-s2) | signoff-s3, signoff-s1, signoff-s2 | 0312d24, 35cc2b7, 069e60a |
+| DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on final-8 (signoff-s3) and swaps-1 (signoff-s1) | signoff-s3, signoff-s1 | 0312d24, 35cc2b7 |
+| RTL comparison, slice | every register and output proved equal | passed on final-8 (signoff-s3) and swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles in both) and on route-11 before the swaps (rtl-r11); equiv passed in each | signoff-s3, signoff-s1, rtl-r11 | 0312d24, 35cc2b7 |
 | Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
 | Setup, top, after the clock tree | slack >= 0 | -64.8 ps over 7 endpoints after setup repair (cts-12: the read return inputs' gates clocked 170 ps ahead), -1,163.5 ps once its 6,906 hold buffers were legalized; cts-9 (before that change): -103.6 ps over 6 endpoints, -1,695.3 ps after its hold buffers; after wire repair -349.1 ps (tree-14) and -309.1 ps (tree-15) | cts-12, cts-9, tree-14, tree-15, Top routability | 66e9b53 |
 | Hold, top | slack >= 0 | cts-12: 4,174 endpoints under repair after the tree, brought to +3.2 ps (4 ps of margin asked) by 6,906 hold buffers, -28.7 ps after their legalization (cells moved up to 173.9 um), which broke setup; cts-9: 8,269 buffers for 3,532 endpoints from -187.7 ps. Most misses lie between the builder's registers' tree and its gates' tree, which part at the clock mux (the write-out arbiter and the scan chains through it); free leaves behind delay buffers cut the SS misses (tree-21) but not the FF ones nor the buffers (cts-10: 9,010) | cts-12, cts-10, cts-9, tree-21, Top routability | 66e9b53 |
@@ -62,18 +62,20 @@ commit is the one that holds the run's inputs.
 | Snoop to blocked CAS | 6 cycles | assertion holds in `+test=aborts` (CAS at 2 to 5 cycles issued and failed, at 6 and 7 blocked) | mutants-4 | 9f32f96 |
 | Mutants, both levels | 85% all, 70% control | engine 90% and 90%, slice 96.7% and 90%; of ci-9's nine survivors one is now caught and eight are argued equivalent; ci-10's one new slice survivor (the write-out's directory_active clear) is proved equivalent | ci-10, Later survivors | 7909459 |
 | Coverage, both levels | 90% lines and branches | slice 98.99% and 98.56%, engine 98.87% and 98.23% at the frozen RTL | coverage-3, RTL freeze | 9a4adcd |
-| SLVT share | <= 32% of cells | slice 16.3% of 41,541 cells on swaps-1 (check-s1), top 15.0% of 79,375 cells after placement (check-t15) | check_vt, check-s1, check-t15 | 595369b, 9561edf |
-| Slice utilization and aspect | 53%, 1.2:1 | 53.4% on the final slice (swaps-1), 157.194 x 130.950 um (1.200:1), signals on M1 to M6 (check-s1); the first outline ended at 56% routed | check_floorplan, check-s1 | 595369b |
+| SLVT share | <= 32% of cells | slice 16.3% of 41,676 cells on final-8 (check-s3; 16.3% of 41,541 on swaps-1, check-s1), top 15.0% of 79,375 cells after placement (check-t15) | check_vt, check-s3, check-s1, check-t15 | 0312d24, 595369b, 9561edf |
+| Slice utilization and aspect | 53%, 1.2:1 | 53.4% on the final slice (final-8, check-s3; swaps-1, check-s1), 157.194 x 130.950 um (1.200:1), signals on M1 to M6; the first outline ended at 56% routed | check_floorplan, check-s3, check-s1 | 0312d24, 595369b |
 | Top aspect and channels | 1.6:1, <= 12 um | 670.788 x 419.310 um (1.600:1), spine 148.4 um, keep-out centred at 60% / 40%, channels within the limit, with both port queues (check-t15 on place-15) | check_floorplan, check-t15 | 9561edf |
 | Cells | about 223,000 placed | about 415,000 (8 slices of 43,392 after the tree and 67,958 in the placed top), slice count kept at 8 | Slice count after the first synthesis | 5957f2c |
-| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.267% and VSS 0.261% (1.87 mV at the remap store) on the routed slice of the frozen RTL with M5 straps every 2.7 um (route-11 before its ECO, ideal supplies on its M6 pins; route-9 had 0.669% at 5.4 um); top not run | ir-r11, Slice ECO, RTL comparison and grid | c2143e0 |
+| IR drop, slice and top | 0.6% and 1.8% at full load | slice VDD 0.27% and VSS 0.26% (1.87 and 1.83 mV) on final-8 (signoff-s3), VDD 0.267% and VSS 0.261% on route-11 before its ECO (ir-r11), with M5 straps every 2.7 um and ideal supplies on the M6 pins (route-9 had 0.669% at 5.4 um); top not run | signoff-s3, ir-r11, Slice ECO, RTL comparison and grid | 0312d24, c2143e0 |
 | Idle standard-cell power | <= 15% of full load | 5.9% of full load's standard cells (placed trial netlists, no parasitics, no clock tree: an estimate) | power-1, Idle and partial-load power, first estimate | 94030e3 |
 | Two slices active | <= 35% of full load | 28.0% of full load with every SRAM enabled (96.5 mW), as the plan defines it; 35.5% against the workload window's own SRAM enables (same estimate, figures of power-1 compared again) | power-1, Idle and partial-load power, first estimate | 8adc624 |
 
-Open: the slice's final stage with the global routes of its unchanged nets kept, then a full
-sign-off run of that layout; the top's tree (branches moved up no further than the window, input
-port registers ahead of the mean) and room for its hold buffers, then its routing, final stage
-and sign-off; IR and power of the top; flat timing and power on both levels' final netlists.
+Open: the slice's load split to size the driver of the net that takes the twin buffer (the ten
+slew pins of final-8); the top's tree, whose registers' and gates' trees part at the clock mux,
+so that hold between them carries most of the tree's early and late difference, and room for its
+hold buffers where repair puts them (their legalization moves cells up to 174 um), then its
+routing, final stage and sign-off; IR and power of the top; flat timing and power on both
+levels' final netlists.
 
 ## Using the repository
 
