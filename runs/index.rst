@@ -58,7 +58,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    signoff-s2, rce_slice, "full sign-off run on final-7 with --record", -37.8, "-1,088 (66 endpoints)", "-4.4 (FF, 11 scan inputs); met at SS and TT", 0, "0 (drc passed)", "6,668.1 cells; die 20,585", "Slice ECO, RTL comparison and grid"
    eco-trial-1, rce_slice, "the final stage's ECO on route-11 with incremental global routing and the detailed router left out (trial)", +6.0 before the ECO, not run, -0.4 after the swaps, "global routes kept for 41,874 nets, 138 changed, 135 added", not run, not run, "Slice ECO, RTL comparison and grid"
    final-8, rce_slice, "final stage on route-11 through make, as final-7 but with the global routes of the 41,874 unchanged nets kept (3 h 38 min of detailed routing)", +7.9, 0, +0.4, 0, 0, "10,612; 53%", "Slice ECO, RTL comparison and grid"
-   signoff-s3, rce_slice, "full sign-off run on final-8 with --record", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
+   signoff-s3, rce_slice, "full sign-off run on final-8 with --record: FAIL only on the pending rows for slack and clocks, which no longer applied", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
+   signoff-s4, rce_slice, "full sign-off run on final-8 with --record, after the pending rows for slack and clocks were removed: OPEN (27 passed, electrical open)", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
@@ -88,6 +89,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-11, alterf_rce, "clock-tree repair of tree-23 (trial): 7,334 hold buffers, legalization up to 175.0 um", "-1,137.6 after hold repair (-94.9 over 6 endpoints after setup repair)", "-241,706.8", "-6.4 (from 3,867 endpoints)", not run, not run, not run, Top routability
    tree-24, alterf_rce, "as tree-23, each moved gate behind a BUFx12f of its own beside the tree's net (the stage's script)", not run, not run, "-189.5 at SS before repair; 3,866 FF and 3,373 SS endpoints under 4 ps", not run, not run, "core 842.1 / 866.0 / 885.3 ps, 95.1% within 45 ps", Top routability
    cts-12, alterf_rce, "clock-tree repair of tree-24: 6,906 hold buffers, legalization up to 173.9 um", "-1,163.5 after hold repair (-64.8 over 7 endpoints after setup repair)", "-210,553.6", "-28.7 (from 4,174 endpoints)", not run, not run, not run, Top routability
+   grt-6, alterf_rce, "global route of cts-9 with the global stage's layer settings, no repair (trial, stopped after 54 extra rounds, about 5 h)", not run, not run, not run, "not printed; still in overflow", not run, not run, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
    place-5, alterf_rce, "detailed placement, south pins clear of the keep-out", -78.9, -132.3, not run, not run, not run, "172,507 with slices; 64%", Top routability
@@ -172,3 +174,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-21, both, .ci/run from a clean clone, passed, "14 min 59 s at 73cacd1, with the checks in the level's own build folder, beside the top's clock-tree repair", 
    ci-22, both, .ci/run from a clean clone, passed, "14 min 58 s at 2013f0b, with the final stage's ECO changes and the top's tree changes, beside the slice's final stage", 
    ci-23, both, .ci/run from a clean clone, passed, "14 min 56 s at 1a473bd, with the global routing stage's source line and the final picture's rule", 
+   ci-24, both, .ci/run from a clean clone, passed, "15 min 57 s at 59f6188, with the final stage's incremental global route and the top tree's input port gates, beside the slice's sign-off run", 

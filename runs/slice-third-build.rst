@@ -346,6 +346,8 @@ global routes). 25 checks passed, among them drc (45 of 224 windows), lvs, rtl (
 compare points on 20,000 random cycles), equiv, gatesim, ir (VDD 0.27%, VSS 0.26%, ideal
 supplies on the M6 pins), power (26.5 mW), coverage and mutants; ``electrical`` is open on the
 ten slew pins above. The slack and clocks rows were removed from ``signoff/pending`` and the
-run was made again in full (``signoff-s4``). On final-8's netlist and database the scan shift
+run was made again in full (``signoff-s4``, with ``--record``): SIGNOFF OPEN, 27 checks passed
+and ``electrical`` open on the same ten pins, the slice's first run without a failing check. On
+final-8's netlist and database the scan shift
 passed (``scan-4``: four chains, 9,183 scan flops) and so did ``check_floorplan`` and
 ``check_vt`` (``check-s3``: 53.4%, 1.200:1, SLVT 16.3% of 41,676 cells).

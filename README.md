@@ -20,9 +20,10 @@ pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and powe
 (five gather select pins at SS, 326.0 ps) were its misses. The final stage through make times
 the inputs against each corner's own reference, repairs on the routed database, keeps the global
 routes of the nets that its ECO does not change, and routes the slice again in detail (final-8,
-3 h 38 min to 0 violations). Its full sign-off run (signoff-s3) met setup (+0.7 ps) and hold
-(+0.4 ps) in both modes at every corner, and clocks, drc, lvs, rtl, ir (0.27%) and power passed;
-ten pins of one net over the slew limit at SS (348.4 ps) stand in `signoff/pending`. The top
+3 h 38 min to 0 violations). Its full sign-off run is OPEN (signoff-s4): 27 checks pass, setup
+(+0.7 ps) and hold (+0.4 ps) are met in both modes at every corner, and clocks, drc, lvs, rtl,
+ir (0.27%) and power pass; ten pins of one net over the slew limit at SS (348.4 ps) stand in
+`signoff/pending`. The top
 with both port queues was placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
 builder balance the gated branches (98.5% of the core registers within 45 ps of their median,
 tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
@@ -46,9 +47,9 @@ commit is the one that holds the run's inputs.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, slice | slack >= 0 | +0.7 ps at SS in both modes, met at every corner, on final-8 (the final stage through make, with the global routes of the nets that its ECO leaves alone kept; signoff-s3); final-7, whose every net was planned again, missed by 37.8 ps (signoff-s2); swaps-1 +0.9 ps (signoff-s1) | signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
-| Hold, slice | slack >= 0 | final-8 (signoff-s3): +1.7 ps at SS, +4.2 ps at TT, +0.4 ps at FF in both modes, with the inputs timed against each corner's own reference; final-7 (signoff-s2): -4.4 ps at FF on 11 scan inputs; swaps-1 (signoff-s1): -3.4 ps at SS on 53 inputs | signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
-| Slew, slice | Liberty's limits | final-8: 10 pins over 320 ps at SS (worst 348.4 ps), all on the net emit_word_hot[6], whose INVx1 driver took the load split's twin buffer; TT and FF within (signoff-s3); final-7: 72 at SS (361.9 ps); swaps-1: 5 at SS (326.0 ps) | signoff-s3, signoff-s2, signoff-s1 | 0312d24, 069e60a, 35cc2b7 |
+| Setup, slice | slack >= 0 | +0.7 ps at SS in both modes, met at every corner, on final-8 (the final stage through make, with the global routes of the nets that its ECO leaves alone kept; signoff-s3, signoff-s4); final-7, whose every net was planned again, missed by 37.8 ps (signoff-s2); swaps-1 +0.9 ps (signoff-s1) | signoff-s4, signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
+| Hold, slice | slack >= 0 | final-8 (signoff-s3): +1.7 ps at SS, +4.2 ps at TT, +0.4 ps at FF in both modes, with the inputs timed against each corner's own reference; final-7 (signoff-s2): -4.4 ps at FF on 11 scan inputs; swaps-1 (signoff-s1): -3.4 ps at SS on 53 inputs | signoff-s4, signoff-s3, signoff-s2, signoff-s1, Slice ECO, RTL comparison and grid | 0312d24, 069e60a, 35cc2b7 |
+| Slew, slice | Liberty's limits | final-8: 10 pins over 320 ps at SS (worst 348.4 ps), all on the net emit_word_hot[6], whose INVx1 driver took the load split's twin buffer; TT and FF within (signoff-s3, signoff-s4); final-7: 72 at SS (361.9 ps); swaps-1: 5 at SS (326.0 ps) | signoff-s4, signoff-s3, signoff-s2, signoff-s1 | 0312d24, 069e60a, 35cc2b7 |
 | Port register skew, slice | within 45.45 ps of the port registers' mean | passed on final-8 (signoff-s3) and swaps-1 (signoff-s1); 45.468 ps at SS on final-7, whose clock nets were planned again (signoff-s2) | signoff-s3, signoff-s1, signoff-s2 | 0312d24, 35cc2b7, 069e60a |
 | DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on final-8 (signoff-s3) and swaps-1 (signoff-s1) | signoff-s3, signoff-s1 | 0312d24, 35cc2b7 |
 | RTL comparison, slice | every register and output proved equal | passed on final-8 (signoff-s3) and swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles in both) and on route-11 before the swaps (rtl-r11); equiv passed in each | signoff-s3, signoff-s1, rtl-r11 | 0312d24, 35cc2b7 |
