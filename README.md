@@ -23,10 +23,9 @@ routes of the nets that its ECO does not change, and routes the slice again in d
 3 h 38 min to 0 violations). Its full sign-off run is OPEN (signoff-s4): 27 checks pass, setup
 (+0.7 ps) and hold (+0.4 ps) are met in both modes at every corner, and clocks, drc, lvs, rtl,
 ir (0.27%) and power pass; ten pins of one net over the slew limit at SS (348.4 ps) stand in
-`signoff/pending`. The top
-with both port queues was placed at +0.3 ps (top-15). Its tree stage now splits the large clock gates and lets the tree
-builder balance the gated branches (98.5% of the core registers within 45 ps of their median,
-tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
+`signoff/pending`. The top with both port queues was placed at +0.3 ps (top-15). Its tree stage
+now splits the large clock gates and lets the tree builder balance the gated branches (98.5%
+of the core registers within 45 ps of their median, tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
 read return inputs are clocked ahead: after setup repair it missed by 64.8 ps over 7 endpoints
 (cts-12), but its 6,906 hold buffers, once legalized, broke setup again (-1,163.5 ps). Most of
 its hold misses lie between the builder's two trees, which part at the clock mux. The top has
