@@ -10,9 +10,9 @@ gating at both levels.
 
 ![Top level after placement: eight slices in two rows, the spine between them](runs/alterf_rce-placed.png)
 
-The design is **not signed off**. This checkout holds the specification, the protocol models, the
-RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of the
-frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 violations
+The design is **not signed off**. This checkout holds the specification, the protocol models,
+the RTL with its benches, the constraints, and the flow with every stage to GDS. The slice of
+the frozen RTL, on a grid with M5 straps every 2.7 um (slice-10), is routed to 0 violations
 (route-11, 3 h 32 min). With its final stage's threshold swaps alone (swaps-1: 266 for hold, 2
 for slew, no new routing) it has a GDS, views and a full sign-off run (signoff-s1): 26 checks
 pass, among them drc, lvs, rtl, equiv, gatesim, ir (0.267% on route-11) and power; setup is met
@@ -24,12 +24,12 @@ routes of the nets that its ECO does not change, and routes the slice again in d
 (+0.7 ps) and hold (+0.4 ps) are met in both modes at every corner, and clocks, drc, lvs, rtl,
 ir (0.27%) and power pass; ten pins of one net over the slew limit at SS (348.4 ps) stand in
 `signoff/pending`. The top with both port queues was placed at +0.3 ps (top-15). Its tree stage
-now splits the large clock gates and lets the tree builder balance the gated branches (98.5%
-of the core registers within 45 ps of their median, tree-16), its ports stage copies the port gates' enable logic beside them, and the gates of the
-read return inputs are clocked ahead: after setup repair it missed by 64.8 ps over 7 endpoints
-(cts-12), but its 6,906 hold buffers, once legalized, broke setup again (-1,163.5 ps). Most of
-its hold misses lie between the builder's two trees, which part at the clock mux. The top has
-not been routed.
+now splits the large clock gates and lets the tree builder balance the gated branches (98.5% of
+the core registers within 45 ps of their median, tree-16), its ports stage copies the port
+gates' enable logic beside them, and the gates of the read return inputs are clocked ahead:
+after setup repair it missed by 64.8 ps over 7 endpoints (cts-12), but its 6,906 hold buffers,
+once legalized, broke setup again (-1,163.5 ps). Most of its hold misses lie between the
+builder's two trees, which part at the clock mux. The top has not been routed.
 
 The RTL is frozen at 9a4adcd (record: RTL freeze). A later RTL change needs a reason from a
 report, a review finding or a failing test. Coverage runs in CI at both levels since the freeze.
