@@ -89,6 +89,11 @@ estimated from placement. A figure that the run did not produce is marked "not r
    cts-11, alterf_rce, "clock-tree repair of tree-23 (trial): 7,334 hold buffers, legalization up to 175.0 um", "-1,137.6 after hold repair (-94.9 over 6 endpoints after setup repair)", "-241,706.8", "-6.4 (from 3,867 endpoints)", not run, not run, not run, Top routability
    tree-24, alterf_rce, "as tree-23, each moved gate behind a BUFx12f of its own beside the tree's net (the stage's script)", not run, not run, "-189.5 at SS before repair; 3,866 FF and 3,373 SS endpoints under 4 ps", not run, not run, "core 842.1 / 866.0 / 885.3 ps, 95.1% within 45 ps", Top routability
    cts-12, alterf_rce, "clock-tree repair of tree-24: 6,906 hold buffers, legalization up to 173.9 um", "-1,163.5 after hold repair (-64.8 over 7 endpoints after setup repair)", "-210,553.6", "-28.7 (from 4,174 endpoints)", not run, not run, not run, Top routability
+   tree-25, alterf_rce, "as tree-24, each gate fed from the registers' tree through a tap and delay buffers, any reach (trial, not kept)", not run, not run, "-218.1 at FF before repair; 2,306 FF and 1,624 SS endpoints under 4 ps", not run, not run, "core 887.3 / 912.9 / 953.3 ps, 87.2% within 45 ps", Top routability
+   cts-13, alterf_rce, "clock-tree repair of tree-25 (trial): 6,627 hold buffers, legalization up to 174.1 um", "-2,423.2 after hold repair (-153.1 over 8 endpoints after setup repair)", "-250,104.7", "-7.3 (from 2,812 endpoints; -99.8 on a gate enable after repair)", not run, not run, not run, Top routability
+   tree-26, alterf_rce, "as tree-25 within 60 um, taps shared within 25 um, two taps a net; 70 gates stay (trial, not kept)", not run, not run, "-221.5 at SS before repair; 4,425 FF and 3,784 SS endpoints under 4 ps", not run, not run, "core 857.6 / 891.5 / 936.6 ps, 84.2% within 45 ps", Top routability
+   tree-27, alterf_rce, "as tree-26 within 150 um, four taps a net, late chains trimmed (trial, not kept)", not run, not run, "-217.0 at SS before repair; 3,722 FF and 3,226 SS endpoints under 4 ps", not run, not run, "core 874.8 / 900.1 / 938.4 ps, 87.9% within 45 ps", Top routability
+   tree-28, alterf_rce, "as tree-25 within 150 um, a tap for each gate, late chains trimmed (trial, not kept)", not run, not run, "-238.8 at SS before repair; 3,447 FF and 3,062 SS endpoints under 4 ps", not run, not run, "core 882.4 / 910.8 / 946.0 ps, 86.1% within 45 ps", Top routability
    grt-6, alterf_rce, "global route of cts-9 with the global stage's layer settings, no repair (trial, stopped after 54 extra rounds, about 5 h)", not run, not run, not run, "not printed; still in overflow", not run, not run, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability
