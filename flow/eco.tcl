@@ -276,6 +276,56 @@ puts "eco: $port_buffers output ports buffered"
 # BUFx10 driver did not bring it under.
 set slew_limit 320
 set slew_margin 20
+# The twin's input joins the input net of the buffer that it splits, whose driver then carries
+# one more buffer input: in final-8 an INVx1 driving a BUFx6f and its twin put ten pins of
+# emit_word_hot[6] 28 ps over the slew limit at SS. A buffer or inverter driving that net gets
+# the drive strength of its kind that keeps its load per unit of drive where it was.
+proc pin_capacitance {pin} {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  set lib_pin [lindex [get_lib_pins -quiet */$ref/[get_property $pin lib_pin_name]] 0]
+  if {$lib_pin eq ""} {
+    return 0.0
+  }
+  return [get_property $lib_pin capacitance]
+}
+proc size_input_driver {input_pin added} {
+  set net [get_nets -quiet -of_objects $input_pin]
+  if {$net eq ""} {
+    return "no net"
+  }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    return "driven by a port"
+  }
+  set cell [get_cells -of_objects $driver]
+  set ref [get_property $cell ref_name]
+  if {![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $ref -> kind size fast vt]} {
+    return "driver $ref not sized"
+  }
+  set load 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    set load [expr {$load + [pin_capacitance $pin]}]
+  }
+  # The twin is connected already: its input is in the load
+  set needed [expr {$size * $load / ($load - $added)}]
+  set best ""
+  set best_size 0
+  foreach lib_cell [get_lib_cells -quiet */${kind}x*_ASAP7_75t_$vt] {
+    set name [get_property $lib_cell name]
+    if {![regexp "^${kind}x(\\d+)f?_ASAP7_75t_$vt\$" $name -> candidate]} continue
+    if {$candidate < $needed} continue
+    if {$best eq "" || $candidate < $best_size} {
+      set best $lib_cell
+      set best_size $candidate
+    }
+  }
+  if {$best eq "" || $best_size == $size} {
+    return [format "driver %s %s kept (load %.2f fF)" [get_full_name $cell] $ref $load]
+  }
+  replace_cell $cell $best
+  return [format "driver %s %s -> %s (load %.2f fF, %.2f fF of it the twin)" \
+            [get_full_name $cell] $ref [get_property $best name] $load $added]
+}
 proc split_loads {limit margin} {
   set block [ord::get_db_block]
   set split 0
@@ -328,6 +378,8 @@ proc split_loads {limit margin} {
     [$twin findITerm [[$output getMTerm] getName]] connect $twin_net
     puts [format "eco: %s %s at %.1f ps on %d loads: %d moved to split_buffer_%d" [get_full_name $cell] \
             [get_property $cell ref_name] $worst [llength $loads] [llength $far] $split]
+    set twin_input [get_pins [string map {[ \\[ ] \\]} "split_buffer_$split/[[$input getMTerm] getName]"]]
+    puts "eco: split_buffer_$split input: [size_input_driver $twin_input [pin_capacitance $twin_input]]"
     incr split
   }
   return $split
@@ -339,9 +391,13 @@ repair_timing -hold -hold_margin $swap_hold_margin -max_buffer_percent 5 -verbos
 foreach line $input_min_delays {
   eval $line
 }
+# A cell that the repair resized keeps its place only if it still fits: it is left to move
+set cells_after_repair [cell_states]
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [dict get $cells_after_repair $name]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
