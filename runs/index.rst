@@ -60,6 +60,8 @@ estimated from placement. A figure that the run did not produce is marked "not r
    final-8, rce_slice, "final stage on route-11 through make, as final-7 but with the global routes of the 41,874 unchanged nets kept (3 h 38 min of detailed routing)", +7.9, 0, +0.4, 0, 0, "10,612; 53%", "Slice ECO, RTL comparison and grid"
    signoff-s3, rce_slice, "full sign-off run on final-8 with --record: FAIL only on the pending rows for slack and clocks, which no longer applied", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
    signoff-s4, rce_slice, "full sign-off run on final-8 with --record, after the pending rows for slack and clocks were removed: OPEN (27 passed, electrical open)", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Slice ECO, RTL comparison and grid"
+   final-9, rce_slice, "final stage on route-11 through make, as final-8 with the load split's input drivers sized (3) (4 h 12 min of detailed routing)", +6.9, 0, +0.4, 0, 0, "10,541 (cells 6,668, macros 3,872; signoff-s5); 53.4%", "Load split with its input driver sized (final-9)"
+   signoff-s5, rce_slice, "full sign-off run on final-9 with --record: OPEN (27 passed, electrical open on one pin at 320.4 ps)", +0.7, 0, "+0.4 (FF); +1.7 at SS", 0, "0 (drc passed)", "die 20,585", "Load split with its input driver sized (final-9)"
    place-13, alterf_rce, "top from synthesis at the frozen RTL on slice-10's views (top-14)", +5.2, 0, not run, not run, not run, "180,075 with slices; 65%", Top routability
    tree-10, alterf_rce, "clock tree of place-13, cloned port gates fed from the original cone", "-176.4 after wire repair", "-23,498.8 (525 endpoints)", not run, not run, not run, "382 delay buffers; slice pins 624.4 ps + 284.5 ps insertion, top registers 913.6 ps", Top routability
    cts-5, alterf_rce, "clock-tree repair of tree-10, stopped: held at the reset synchronizers by the SDC", -152.9, "-24,777.7", not run, not run, not run, not written, Top routability
@@ -157,6 +159,8 @@ Function runs (``signoff run --only``), with the figures that they printed:
    check-s2, rce_slice, "check_floorplan and check_vt on final-7 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,676 cells", "Slice ECO, RTL comparison and grid"
    scan-4, rce_slice, "scripts/scan_shift.sh on final-8's netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, build 53 s", "Slice ECO, RTL comparison and grid"
    check-s3, rce_slice, "check_floorplan and check_vt on final-8 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1), four chains on clk; SLVT 16.3% of 41,676 cells", "Slice ECO, RTL comparison and grid"
+   scan-5, rce_slice, "scripts/scan_shift.sh on final-9's netlist", PASS, "4 chains of 2,295 to 2,296 flops, 9,183 scan flops, 6,888 bits each, build 69 s", "Load split with its input driver sized (final-9)"
+   check-s4, rce_slice, "check_floorplan and check_vt on final-9 (make check-slice CHECK_STAGE=final)", PASS, "53.4%, 157.194 x 130.950 um (1.200:1); SLVT 16.3% of 41,676 cells", "Load split with its input driver sized (final-9)"
    check-t15, alterf_rce, "check_floorplan and check_vt on place-15 (make check-top, TOP at top-15's folder)", PASS, "670.788 x 419.310 um (1.600:1), 64.6%, 8 slices, spine 148.4 um, keep-out centred at 402.5, 167.7 um, four chains; SLVT 15.0% of 79,375 cells", Top routability
    ci-2, both, .ci/run from a clean clone, passed, "16 min 54 s", 
    ci-3, both, .ci/run from a clean clone, passed, "17 min 45 s", 

@@ -351,3 +351,44 @@ and ``electrical`` open on the same ten pins, the slice's first run without a fa
 final-8's netlist and database the scan shift
 passed (``scan-4``: four chains, 9,183 scan flops) and so did ``check_floorplan`` and
 ``check_vt`` (``check-s3``: 53.4%, 1.200:1, SLVT 16.3% of 41,676 cells).
+
+Load split with its input driver sized (final-9)
+------------------------------------------------
+
+The final stage's load split now sizes the driver of the net that takes the twin buffer: where
+that driver is a buffer or an inverter, it becomes the drive strength of its kind that keeps
+its load per unit of drive (the nets' Liberty input capacitances, the twin's included), and
+cells that the repair resizes are no longer held in place during the ECO's legalization.
+``final-9`` ran the stage through make on route-11 in a build folder of its own; the ECO was
+final-8's, with three drivers sized:
+
+=================================== ==========================================================
+Step                                Figure (flow)
+=================================== ==========================================================
+load splits and their input drivers ``_1485_`` INVx1 to INVx2 (6.42 fF, 1.16 fF of it the
+                                    twin), ``place1865`` BUFx2 to BUFx3 (7.92 fF),
+                                    ``place1649`` BUFx3 to BUFx4 (21.21 fF)
+ECO                                 138 cells and 275 nets changed, 42,012 wires removed
+detailed routing                    19,708, 3,866, 3,083, 219, 27, 16, 16, 2, 2, 0 violations
+                                    after each round; 4 h 12 min by the router's count; no
+                                    antenna violation
+after routing and extraction        setup +6.9 ps, TNS 0; hold +0.4 ps; 1 pin over the slew
+                                    limit, 320.4 ps
+=================================== ==========================================================
+
+.. image:: rce_slice-final-final9.png
+   :alt: final-9: the slice routed again after its ECO, the source SRAMs at the west and east edges
+
+The ten pins of ``emit_word_hot[6]`` are within the limit. Its full sign-off run
+(``signoff-s5``, with ``--record``) is SIGNOFF OPEN: 27 checks passed, setup +0.7 ps at SS and
+hold +1.7 ps at SS, +4.2 ps at TT and +0.4 ps at FF in both modes, clocks (port skew 42.5 ps),
+drc (45 of 224 windows), lvs, rtl (5 of 28,802 compare points on 20,000 random cycles), equiv,
+gatesim, ir (0.27%, ideal supplies on the M6 pins), power (26.5 mW), coverage and mutants.
+``electrical`` is open on one pin at SS in both modes: ``u_gather/_4129_/B`` at 320.4 ps,
+0.4 ps over, on a net that the ECO left alone (``net1665``, 65 loads on a BUFx5 of LVT), whose
+route-11 slew had stayed under the split's 300 ps threshold; its detailed route after the
+ECO came out longer. A threshold swap of its driver needs no new routing; the stage's slew
+swaps run on route-11's parasitics, before the routing that moves such a net over the limit.
+On final-9's netlist and database the scan shift passed (``scan-5``: four chains, 9,183 scan
+flops) and so did ``check_floorplan`` and ``check_vt`` (``check-s4``: 53.4%, 1.200:1, SLVT
+16.3% of 41,676 cells).
