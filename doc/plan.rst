@@ -619,6 +619,8 @@ is 670.572 x 419.040 um (281,000 um²).
 - Every port register of the top, and the reset gate behind each output valid, is moved next to
   its pin after global placement, before repair buffers the long wires. The placer alone left
   them where their other nets pulled them.
+- The slices keep a 2 um band free of cells along their pin edges only: the strip's rows reach
+  up to the lower row, so that the port cells and their hold buffers fit beside the pins.
 - The channels carry wires only, under placement blockages, because a cell there has no
   horizontal layer to reach the spine over the slices. A band 6 um wide around the keep-out
   and the 12.1 um gap under it are placement blockages too, so the buses that bend around the

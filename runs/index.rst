@@ -97,6 +97,7 @@ estimated from placement. A figure that the run did not produce is marked "not r
    tree-27, alterf_rce, "as tree-26 within 150 um, four taps a net, late chains trimmed (trial, not kept)", not run, not run, "-217.0 at SS before repair; 3,722 FF and 3,226 SS endpoints under 4 ps", not run, not run, "core 874.8 / 900.1 / 938.4 ps, 87.9% within 45 ps", Top routability
    tree-28, alterf_rce, "as tree-25 within 150 um, a tap for each gate, late chains trimmed (trial, not kept)", not run, not run, "-238.8 at SS before repair; 3,447 FF and 3,062 SS endpoints under 4 ps", not run, not run, "core 882.4 / 910.8 / 946.0 ps, 86.1% within 45 ps", Top routability
    tree-29, alterf_rce, "as tree-28, the input gates' registers aimed 120 ps before the free registers' median (trial, not kept)", not run, not run, "-206.3 at SS before repair; 3,082 FF and 2,413 SS endpoints under 4 ps", not run, not run, "core 882.4 / 910.8 / 945.1 ps, 86.0% within 45 ps", Top routability
+   place-18, alterf_rce, "as place-17 from the floorplan, the slices' halo kept only along their pin edges (18 full strip rows, 10 before)", -13.6, -76.0, not run, not run, not run, "65%", Top routability
    grt-6, alterf_rce, "global route of cts-9 with the global stage's layer settings, no repair (trial, stopped after 54 extra rounds, about 5 h)", not run, not run, not run, "not printed; still in overflow", not run, not run, Top routability
    place-4, alterf_rce, "detailed placement, merge by column", -57.3, -100.0, not run, not run, not run, "172,537 with slices; 64%", Top routability
    grt-3, alterf_rce, "global route of place-4 (flow's layer shares, 5 rounds)", not run, not run, not run, "203,726", not run, "172,537 with slices; 64%", Top routability

@@ -101,6 +101,13 @@ foreach {bottom top} [list $strip $lower_top $upper_bottom $die_height] {
 set band 6.0
 lappend free_boxes [list [expr {$keepout_x - $band}] $lower_top \
   [expr {$keepout_x + 36.0 + $band}] [expr {$keepout_y + 36.0 + $band}]]
+# The slices' pin edges keep 2 um free for their pins' wires; their far edges need no halo, so
+# that the south strip's rows reach up to the lower row: with a 2 um halo all round, the strip
+# had ten full rows, and its port cells and their hold buffers filled them (cts-12)
+lappend free_boxes [list 0 $lower_top $die_width [expr {$lower_top + 2.0}]]
+lappend free_boxes [list 0 [expr {$upper_bottom - 2.0}] $die_width $upper_bottom]
+# Above the upper row the rows would reach no strap
+lappend free_boxes [list 0 [expr {$upper_bottom + $slice_height}] $die_width $die_height]
 foreach free_box $free_boxes {
   set free_box [lmap value $free_box { expr {round($value * $dbu)} }]
   odb::dbBlockage_create $block {*}$free_box
@@ -110,7 +117,7 @@ foreach free_box $free_boxes {
 # TAPS
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x 2 -halo_width_y 2
+  -halo_width_x 2 -halo_width_y 0
 
 # PINS
 # Read and write ports on the south edge, snoop and swap on the west end of the spine,
