@@ -55,7 +55,7 @@ commit is the one that holds the run's inputs.
 | Port register skew, slice | within 45.45 ps of the port registers' mean | passed on final-9 (signoff-s5, 42.5 ps) and final-8 (signoff-s3) and swaps-1 (signoff-s1); 45.468 ps at SS on final-7, whose clock nets were planned again (signoff-s2) | signoff-s5, signoff-s3, signoff-s1, signoff-s2 | e90fa71, 0312d24, 35cc2b7, 069e60a |
 | DRC and LVS, slice | no class of error beyond a stock block's | drc passed on 45 of 224 windows, lvs passed (metal and vias traced to the cells' pins; the kit has no LVS deck) on final-9 (signoff-s5), final-8 (signoff-s3) and swaps-1 (signoff-s1) | signoff-s5, signoff-s3, signoff-s1 | e90fa71, 0312d24, 35cc2b7 |
 | RTL comparison, slice | every register and output proved equal | passed on final-9 (signoff-s5), final-8 (signoff-s3) and swaps-1 (signoff-s1; 5 of 28,802 compare points rest on 20,000 random cycles in both) and on route-11 before the swaps (rtl-r11); equiv passed in each | signoff-s5, signoff-s3, signoff-s1, rtl-r11 | e90fa71, 0312d24, 35cc2b7 |
-| Setup, top, after placement | slack >= 0 | +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-15, Top routability | 9561edf |
+| Setup, top, after placement | slack >= 0 | -13.6 ps (TNS -76.0 ps) with the slices' halo kept only along their pin edges, the south strip's rows 18 in place of 10 (place-18); +0.3 ps, no negative slack, with both port queues on route-11's views (place-15, top-15); -335.1 ps with the queues' spare entries moved to the south strip (place-14) | place-18, place-15, Top routability | 4af85b7, 9561edf |
 | Setup, top, after the clock tree | slack >= 0 | -64.8 ps over 7 endpoints after setup repair (cts-12: the read return inputs' gates clocked 170 ps ahead), -1,163.5 ps once its 6,906 hold buffers were legalized; cts-9 (before that change): -103.6 ps over 6 endpoints, -1,695.3 ps after its hold buffers; after wire repair -349.1 ps (tree-14) and -309.1 ps (tree-15) | cts-12, cts-9, tree-14, tree-15, Top routability | 66e9b53 |
 | Hold, top | slack >= 0 | cts-12: 4,174 endpoints under repair after the tree, brought to +3.2 ps (4 ps of margin asked) by 6,906 hold buffers, -28.7 ps after their legalization (cells moved up to 173.9 um), which broke setup; cts-9: 8,269 buffers for 3,532 endpoints from -187.7 ps. Most misses lie between the builder's registers' tree and its gates' tree, which part at the clock mux (the write-out arbiter and the scan chains through it); free leaves behind delay buffers cut the SS misses (tree-21) but not the FF ones nor the buffers (cts-10: 9,010); gates fed from the registers' tree cut the misses ahead of repair to 2,306 at FF and 1,624 at SS (tree-25), but cts-13 still took 6,627 buffers and lost setup to their legalization (-2,423.2 ps); 1,300 of the south strip's 1,429 hold buffers in cts-12 serve the read return inputs, in a strip whose ten full rows the port cells had filled | cts-13, cts-12, cts-10, cts-9, tree-25, tree-21, Top routability | 66e9b53 |
 | Top clock tree | port registers within 45 ps of their mean | tree-24: core clock registers at 842.1, 866.0 and 885.3 ps (10th percentile, median, 90th), 95.1% within 45 ps of the median, the read return inputs' gated registers 64 to 184 ps ahead by design; tree-16: 98.5% within 45 ps; every fabric register within 45 ps (tree-14); slice clk pins 593.2 ps for 265.4 ps of slice insertion, top registers 865.7 ps (tree-16); port registers not measured apart | tree-24, tree-16, tree-14, Top routability | 66e9b53 |
@@ -76,9 +76,9 @@ commit is the one that holds the run's inputs.
 Open: the slice's one slew pin (0.4 ps over at SS on final-9), for a threshold swap pass on the
 final stage's own extracted parasitics; the top's tree, whose registers' and gates' trees part at
 the clock mux, so that hold between them carries most of the tree's early and late difference,
-and room in the south strip for the port cells' hold buffers, whose rows below the slices' halo
-are full (their legalization moves cells up to 174 um), then its routing, final stage and
-sign-off; IR and power of the top; flat timing and power on both levels' final netlists.
+and room in the south strip for the port cells' hold buffers (their legalization moved cells up
+to 174 um in cts-12; place-18's strip has 18 rows in place of 10, its tree and repair not yet
+run), then its routing, final stage and sign-off; IR and power of the top; flat timing and power on both levels' final netlists.
 
 ## Using the repository
 
