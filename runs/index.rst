@@ -186,3 +186,4 @@ Function runs (``signoff run --only``), with the figures that they printed:
    ci-22, both, .ci/run from a clean clone, passed, "14 min 58 s at 2013f0b, with the final stage's ECO changes and the top's tree changes, beside the slice's final stage", 
    ci-23, both, .ci/run from a clean clone, passed, "14 min 56 s at 1a473bd, with the global routing stage's source line and the final picture's rule", 
    ci-24, both, .ci/run from a clean clone, passed, "15 min 57 s at 59f6188, with the final stage's incremental global route and the top tree's input port gates, beside the slice's sign-off run", 
+   ci-25, both, .ci/run from a clean clone, passed, "14 min 26 s at 40c9f96, with the final stage's driver sizing after the load split and the top's halo along the slices' pin edges only",
